@@ -1,0 +1,216 @@
+Stroker interface
+=================
+
+The stroker has four interfaces: the segment intake from the path front end, the
+output link to the rasterizer, the register ring and the scan ports. Every port
+is registered next to its pin. The intake, the output link and the scan ports
+run on ``clk``, the ring on ``ring_clk``.
+
+Ports
+-----
+
+=================  ====  =====  =======  ===========================================
+Port               Dir   Width  Edge     Function
+=================  ====  =====  =======  ===========================================
+``clk``            in    1      north    core clock, 140 MHz
+``rst_n``          in    1      north    core reset, active low, asserted asynchronously
+``seg_valid``      in    1      west     intake word valid
+``seg_ready``      out   1      west     intake can take a word
+``seg_data``       in    160    west     intake word
+``out_valid``      out   1      east     output word valid, one cycle a word
+``out_data``       out   208    east     output word
+``out_credit``     in    1      east     one credit returned in each cycle it is high
+``out_link_up``    out   1      east     the link can take credits
+``ring_clk``       in    1      south    ring clock, 20 MHz, asynchronous to ``clk``
+``ring_rst_n``     in    1      south    ring reset, active low, asserted asynchronously
+``ring_in_valid``  in    1      south    ring byte valid
+``ring_in_data``   in    8      south    ring byte
+``ring_out_valid`` out   1      south    ring byte valid
+``ring_out_data``  out   8      south    ring byte
+``scan_en``        in    1      south    scan shift enable
+``scan_mode``      in    1      south    scan test mode, bypasses the reset synchronizers
+``scan_in``        in    8      south    scan chain inputs
+``scan_out``       out   8      south    scan chain outputs
+=================  ====  =====  =======  ===========================================
+
+Timing at the ports is given in the specification's clocking section. In
+functional mode ``scan_en`` and ``scan_mode`` must be low.
+
+Segment intake
+--------------
+
+A word is transferred at a rising edge of ``clk`` at which both ``seg_valid``
+and ``seg_ready`` are high. ``seg_ready`` comes from a register, so the intake
+lowers it while it still has room for the words that can arrive before the
+front end sees it fall. You may hold ``seg_valid`` high with new data in every
+cycle in which ``seg_ready`` is high. The intake buffers 256 words.
+
+Intake word
+~~~~~~~~~~~
+
+=========  ====================================================================
+Bits       Field
+=========  ====================================================================
+159:157    operation: 0 quadratic segment, 1 cubic segment, 2 path parameters;
+           5 to 7 and 3 and 4 are no operation, and the word is dropped
+156        last segment of the path (segments only)
+155:128    reserved, write 0
+127:0      segment: P0.x, P0.y, P1.x, P1.y, P2.x, P2.y, P3.x, P3.y, 16 bits each
+           from bit 0 upwards
+31:0       path parameters: half-width in bits 15:0, tolerance in bits 31:16
+=========  ====================================================================
+
+Coordinates are signed 16-bit values with 4 fraction bits (pixels from -2048 to
+2047.9375). A quadratic segment leaves P3 unused. The half-width and the
+tolerance are unsigned 16-bit values with 8 fraction bits (up to 255.996 px).
+
+A path is the run of segments from the first segment after a path's last
+segment, up to and including the next segment whose last flag is set. A path
+parameters word sets the half-width and tolerance for every following segment,
+also in the middle of a path. After reset both are zero until the first path
+parameters word arrives.
+
+Output link
+-----------
+
+Each word that the stroker sends is valid for exactly one cycle of ``clk``
+(``out_valid`` high) and uses one credit. The stroker sends only while it holds
+a credit, at most one word a cycle.
+
+``out_link_up`` is low while the core is in reset and rises 4 cycles after the
+core reset ends. The credit counter is zero when ``out_link_up`` rises. The
+rasterizer must return no credit while ``out_link_up`` is low. After it sees
+the link rise it returns one credit for each of its buffer entries that is free
+at that time, and later one credit for each entry that it frees. A high
+``out_credit`` while ``out_link_up`` is low is ignored. The credit counter holds
+up to 255 credits, so the rasterizer's buffer must not be deeper than 255
+words.
+
+A core reset alone therefore loses no credit and overruns no buffer: words that
+the rasterizer still holds are not counted as free when the link comes up, and
+their credits come back as they drain.
+
+Output word
+~~~~~~~~~~~
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+95:0       left offset quadratic: start.x, start.y, control.x, control.y,
+           end.x, end.y, 16 bits each from bit 0 upwards
+191:96     right offset quadratic, in the same order
+196:192    context that produced the word
+201:197    path tag
+202        piece end: the last word of a piece
+203        path end: the last word of the path
+207:204    reserved, 0
+=========  ===================================================================
+
+Coordinates are signed 16-bit values with 4 fraction bits, rounded from the
+loop's 8 fraction bits and saturated at the ends of the range. The left side
+lies on the left of the direction of travel (``+h`` along the left unit normal)
+and the right side on the right. Both sides run from the start of the sub-curve
+to its end.
+
+Order and path completion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each segment is cut into one to three pieces by curve analysis. A piece is
+processed by one context, and the words of a piece leave in order along the
+curve, the last with the piece end flag set. Pieces are handed to contexts in
+the order of the segments, but the order of words between contexts is free, so
+the pieces of one path can arrive interleaved.
+
+The path tag is a 5-bit number. The first path after reset gets tag 0 and every
+later path the next tag, modulo 32. A path holds its tag until its last word has
+been written into the output buffer. A new path whose tag is still held waits in
+curve analysis until that word is written. The word that completes the last
+outstanding piece of a path, once the path's last segment has been analysed,
+carries the path end flag. Since the output buffer keeps its order, the
+rasterizer always sees a path's path end word before any word of a later path
+with the same tag.
+
+Register ring
+-------------
+
+The ring carries bytes on ``ring_clk``, a byte in each cycle in which
+``ring_in_valid`` is high. A frame is three bytes in consecutive cycles
+(header, address, data), and frames are separated by at least one idle cycle.
+Every byte leaves on ``ring_out_*`` two cycles of ``ring_clk`` after it arrived,
+so the node passes the frame on to the next node of the ring.
+
+=========  ===================================================================
+Header     Meaning
+=========  ===================================================================
+bit 7      1 write, 0 read
+bits 6:0   hop count
+=========  ===================================================================
+
+A node takes a frame whose hop count is 0 and passes every frame on with the hop
+count less one (0 becomes 127), so a frame is taken by the node as many places
+down the ring as its hop count says. The stroker takes a write by writing the
+data byte into the addressed register, and a read by replacing the data byte
+with the register's value. A frame shorter than three bytes is passed on
+unchanged and not taken. Bytes after the third of a frame are passed on
+unchanged.
+
+Registers
+~~~~~~~~~
+
+=======  =============  ====  =======  ================================================
+Address  Name           Type  Reset    Function
+=======  =============  ====  =======  ================================================
+0x00     CONTEXTS       RO    --       number of contexts built
+0x01     CONTROL        RW    0x01     bit 0 RUN: curve analysis takes intake words;
+                                       bit 1 CLEAR: clears the statistics counters,
+                                       reads 0; bit 7 reserved for the depth-overflow
+                                       clear, reads 0; other bits read 0
+0x02     STATUS         RO    0x00     from the last snapshot: bit 0 idle, bit 1 link up,
+                                       bit 2 intake buffer empty, bit 3 output buffer
+                                       empty, bit 7 reserved for the depth-overflow flag,
+                                       reads 0
+0x03     SNAPSHOT       RW    0x00     a write requests a snapshot; bit 0 reads 1 until
+                                       the snapshot has arrived
+0x04     TESTS0..3      RO    0        completed tests, replays excluded, bits 7:0 at
+ -0x07                                 0x04 up to bits 31:24 at 0x07
+0x08     CYCLES0..3     RO    0        cycles from the first issue after reset or clear to
+ -0x0B                                 the last decision
+0x0C     EMPTY0..3      RO    0        issue cycles of a built context that found its
+ -0x0F                                 slot empty and the piece queue empty, up to the
+                                       last decision
+=======  =============  ====  =======  ================================================
+
+Other addresses read 0, and writes to them or to read-only registers are
+ignored. Registers 0x02 and 0x04 to 0x0F hold the last snapshot and change only
+when a snapshot arrives. The counters count from the core reset or the last
+CLEAR, and stop at their maximum value.
+
+A write to CONTROL is carried to the core by a handshake, so the core sees it
+about four cycles of ``ring_clk`` later. The core keeps its own copy of the
+control word. After a core reset the core asks for the word again, and the
+ring node sends it.
+
+Resets
+------
+
+Each reset is synchronized to both clocks. Both clocks must run while a reset
+is low, and each reset must be held low for at least 4 cycles of ``ring_clk``
+and 8 cycles of ``clk``. The core ports and the ring ports take no transfer
+while their domain is in reset: ``seg_ready``, ``out_valid``, ``out_link_up``
+and ``ring_out_valid`` are low, and ``out_credit`` and ``ring_in_valid`` are
+ignored.
+
+=================  ==========================================================
+Reset              Effect
+=================  ==========================================================
+``rst_n`` alone    Empties the intake and output buffers, the piece queue and
+                   the loop, frees every context and path tag, clears the
+                   credit counter and the statistics counters, and restarts
+                   tag numbering at 0. The ring keeps forwarding; its registers
+                   keep their values, and a snapshot in flight is dropped with
+                   SNAPSHOT reading 0. The core asks for the control word again.
+``ring_rst_n``     Resets the ring registers (CONTROL to 0x01) and drops a
+alone              frame in progress. The core goes on working and receives
+                   the reset control word once the ring leaves reset.
+both               Both of the above.
+=================  ==========================================================

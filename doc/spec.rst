@@ -1,0 +1,138 @@
+Stroker specification
+=====================
+
+The stroker turns a stream of quadratic and cubic Bezier segments into the two
+offset curves of a stroke. Each offset curve is approximated by quadratics that
+stay within a tolerance of the true offset at the midpoint of each piece. The
+block is one flat level, ``stroker``, in IHP SG13G2 at 140 MHz, with 16 SRAM
+macros. Its ports, word formats and registers are given in the interface
+document (Stroker interface).
+
+Units
+-----
+
+=================  ============================================================
+Unit               Function
+=================  ============================================================
+``seg_intake``     intake port registers, 256-word intake FIFO in five
+                   two-port 256x32 macros
+``curve_analysis`` word decode, path parameters and tags, inflection and cusp
+                   roots of cubics, splitting at the roots, unit normals at the
+                   piece ends, eight-entry piece queue
+``context_table``  one record a context, path tag counters
+``fit_loop``       the 28-stage fit-and-test loop, statistics counters
+``subdiv_stack``   depth-first stack in four single-port 256x64 macros
+``out_link``       256-word output FIFO in seven two-port 256x32 macros, credit
+                   counter, output port registers
+``ring_node``      ring protocol, registers, crossings to and from the core
+=================  ============================================================
+
+The wrappers ``sram_2p_256x32``, ``sram_1p_256x64``, ``clock_gate``
+(``sg13g2_slgcp_1``), ``sync_2ff`` and ``reset_sync`` hold every kit cell and
+macro that the RTL names. Every register bank with an enable is clock-gated by
+that enable.
+
+Formats
+-------
+
+=================  ==============  ============================================
+Quantity           Format          Range
+=================  ==============  ============================================
+input coordinate   s16, 4 frac     -2048 to 2047.9375 px
+loop coordinate    s20, 8 frac     -2048 to 2047.996 px
+offset point       s21, 8 frac     -4096 to 4095.996 px
+unit normal        s16, 14 frac    -1.0 to 1.0
+curve parameter    u17, 16 frac    0 to 1.0
+half-width         u16, 8 frac     0 to 255.996 px
+tolerance          u16, 8 frac     0 to 255.996 px
+=================  ==============  ============================================
+
+Arithmetic
+----------
+
+The reference model (``model/stroker_model/arith.py``) defines every result of
+curve analysis and of the fit loop to the bit. The RTL must give the same
+results. The rules below summarize it.
+
+``rnd(v, n)`` adds half an LSB and shifts right arithmetically. A shift of a
+magnitude keeps the sign (symmetric truncation), so that mirrored inputs give
+mirrored normals.
+
+Unit normal
+~~~~~~~~~~~
+
+The left unit normal of a direction ``d`` is ``(-d.y, d.x)/|d|``. The direction
+is first shifted so that its larger component has exactly 15 significant bits,
+giving ``v``. ``x = v.x^2 + v.y^2`` then lies in [2^28, 2^31). A 128-entry seed
+table, indexed by the parity of the bit length of ``x`` and the 6 bits below its
+leading one, gives ``r0`` near 2^31/sqrt(x), halved when ``x`` has 31 bits. One
+Newton step gives ``r1``, and the normal is ``v`` times ``r1``, rounded to 14
+fraction bits. The error is at most 1.4 LSB over every direction. A zero
+direction gives the normal (0, 1).
+
+Curve analysis
+~~~~~~~~~~~~~~
+
+Coordinates are moved to 8 fraction bits. A quadratic is raised to a cubic,
+with the inner control points at two thirds towards the quadratic's control
+point (a constant multiply by 21846/65536 for one third).
+
+For a cubic, with ``a = P1-P0``, ``b = P2-P1`` and ``c = P3-P2`` in input
+units, ``A = a-2b+c`` and ``B = b-a``, the inflection parameters are the roots
+of ``k2 t^2 + k1 t + k0`` with ``k2 = A x B``, ``k1 = A x a`` and
+``k0 = B x a``. The three coefficients are shifted right together until the
+largest fits in 16 bits. With ``k2 = 0`` the single root is ``-k0/k1``.
+Otherwise the discriminant gives ``r = isqrt(k1^2 - 4 k2 k0)`` and
+``q = -(k1 + sign(k1) r)``, and the roots are ``q/(2 k2)`` and ``2 k0/q``. A
+cusp is the case of a zero discriminant, where both roots coincide. Each root
+is the exact floor of the quotient with 16 fraction bits. A root is used only
+when it lies in [2^-8, 1-2^-8], and a second root within 2^-8 of the first is
+dropped. The curve is split at the first root by de Casteljau's construction
+with ``lerp(p, q, t) = p + rnd((q-p) t, 16)``, and the rest at
+``u = floor((t2-t1)/(1-t1))``.
+
+Tangent rule
+~~~~~~~~~~~~
+
+The start direction of a piece is ``P1-P0``. Where both of its components are
+below 1/16 px in magnitude, ``P2-P0`` is taken, and then ``P3-P0``. The end
+direction is ``P3-P2``, then ``P3-P1``, then ``P3-P0``. Each end normal is the
+left normal of its piece's own direction just inside the piece, so at a cusp the
+normals of the two pieces point to opposite sides, and the stroke shows the
+cusp.
+
+Fit loop test
+~~~~~~~~~~~~~
+
+For a sub-curve ``P0..P3`` with end normals ``N0`` and ``N3``:
+
+1. The halves come from de Casteljau's construction at t = 1/2, each point
+   rounded from the exact sum (``M = rnd(P0+3P1+3P2+P3, 3)`` and so on).
+2. The midpoint normal ``NM`` is the unit normal of ``P3+P2-P1-P0``, else of
+   ``P3-P0``, else ``N0``.
+3. ``sin = N0 x N3`` and ``cos = N0 . N3``, rounded to 14 fraction bits.
+4. Each side (sign +1 left, -1 right) has offset endpoints ``A0 = P0 +- h N0``
+   and ``A3 = P3 +- h N3``.
+5. Where ``|sin| < 1/16``, the control point is the midpoint of ``A0`` and
+   ``A3``. Otherwise it is ``A0 + a u0``, with ``u0 = (N0.y, -N0.x)`` and
+   ``a = -((P3-P0) . N3 +- h (1 - cos))/sin``, limited to +-8192 px. The
+   reciprocal of ``|sin|`` comes from a 64-entry seed table and one Newton
+   step.
+6. The quadratic's midpoint is ``(A0 + 2C + A3)/4``, and the offset midpoint is
+   ``M +- h NM``. The error is ``max(|ex|,|ey|) + min(|ex|,|ey|)/2``, which is
+   never less than the Euclidean distance. A side passes when the error is at
+   most the tolerance, and the sub-curve passes when both sides pass.
+
+The threshold on the sine follows from the rounding of the endpoints. An error
+of half an LSB (2^-9 px) across one end tangent moves the intersection by
+2^-9/sin along the other, and the quadratic's midpoint by half of that. At
+1/16 this is 1/64 px, a quarter of the workload's tolerance.
+
+Decide
+~~~~~~
+
+A sub-curve that passes, or that fails at depth 8, is accepted and its word is
+emitted. A sub-curve that fails below depth 8 is split: the left half returns
+to the issue stage with depth plus one, and the right half is pushed onto the
+context's stack. After an accept, the context's top stack entry is popped and
+issued next; with an empty stack the piece is complete.
