@@ -306,3 +306,39 @@ def run_piece(c, n0, n3, h, tol):
             stack.append((right, nm, b, depth + 1))
             item = (left, a, nm, depth + 1)
     return emitted, tests, at_limit
+
+
+# B stepping
+
+SIN_SPLIT = 256         # 1/64 in Q14: near-parallel sub-curves are split below it
+
+
+def sine(n0, n3):
+    """The fit test's sine between the end normals, Q14."""
+    return rnd(n0[0] * n3[1] - n0[1] * n3[0], 14)
+
+
+def run_piece_b(c, n0, n3, h, tol):
+    """B stepping subdivision. Returns (quads in emit order, tests, limit_accepts, overflow)."""
+    emitted = []
+    tests = 0
+    at_limit = 0
+    stack = []
+    item = (c, n0, n3, 0)
+    while item is not None:
+        cur, a, b, depth = item
+        tests += 1
+        passed, quads, left, right, nm = fit_test(cur, a, b, h, tol)
+        parallel = abs(sine(a, b)) < SIN_SPLIT
+        if depth == DEPTH_LIMIT or (passed and not parallel):
+            if not passed:
+                at_limit += 1
+            # Emit a near-parallel sub-curve as a line. Its test above used the chord midpoint.
+            if parallel:
+                quads = [(a0, a0, a3) for a0, ctl, a3 in quads]
+            emitted.append(quads)
+            item = stack.pop() if stack else None
+        else:
+            stack.append((right, nm, b, depth + 1))
+            item = (left, a, nm, depth + 1)
+    return emitted, tests, at_limit, at_limit > 0

@@ -1,0 +1,308 @@
+"""Test cases for the testbench"""
+
+import argparse
+import math
+import random
+from pathlib import Path
+
+from .shapes import QUARTER, arc, circle, needle, px, units
+from .stream import run_stream
+from .words import CUBIC, QUADRATIC, parameters_word, segment_word
+
+COMMAND = 'PYTHONPATH=model python3 -m stroker_model.cases --out tests/cases'
+DEFAULT_OUT = Path(__file__).resolve().parents[2] / 'tests' / 'cases'
+OPS = {'quad': QUADRATIC, 'cubic': CUBIC}
+
+
+class Case:
+    def __init__(self):
+        self.words = []
+        self.labels = []
+        self.open = False
+
+    def parameters(self, half_width, tolerance):
+        """Path parameters, both in pixels."""
+        self.words.append(parameters_word(px(half_width), px(tolerance)))
+
+    def segment(self, op, points, last, label=''):
+        if not self.open:
+            self.labels.append(label)
+            self.open = True
+        self.words.append(segment_word(OPS[op], points, last))
+        if last:
+            self.open = False
+
+    def path(self, label, segments, half_width=None, tolerance=None):
+        if half_width is not None:
+            self.parameters(half_width, tolerance)
+        for k, (op, points) in enumerate(segments):
+            self.segment(op, points, k == len(segments) - 1, label)
+
+    def noop(self, word):
+        self.words.append(word)
+
+
+def build(function):
+    case = Case()
+    function(case)
+    return case
+
+
+# Gauge artwork
+
+class Gauge:
+    def __init__(self, rng):
+        self.radius = rng.uniform(100, 400)
+        self.cx = rng.uniform(self.radius + 40, 2040 - self.radius - 40)
+        self.cy = rng.uniform(self.radius + 40, 2040 - self.radius - 40)
+        self.start = math.radians(135 + rng.uniform(-5, 5))
+        self.angle = self.start + rng.uniform(0, 3 * QUARTER)
+
+    def face(self, case, rng):
+        cx, cy, radius, start = self.cx, self.cy, self.radius, self.start
+
+        # Draw the dial track as three quarter arcs
+        track = [('cubic', arc(cx, cy, radius, start + k * QUARTER)) for k in range(3)]
+        case.path('dial track', track, rng.choice([2, 2.5, 3, 4, 5, 6]), 1 / 16)
+
+        # Draw one or two zone arcs inside the track
+        for k in range(rng.choice([1, 2])):
+            zone = arc(cx, cy, radius - 12, start + (2 - k) * QUARTER)
+            case.path('zone arc', [('cubic', zone)], rng.choice([3, 4, 5, 6]), 1 / 16)
+
+        # Draw the bezel as two rings
+        case.parameters(rng.choice([1, 1.5, 2]), 1 / 16)
+        for gap in (18, 26):
+            case.path('bezel', [('cubic', c) for c in circle(cx, cy, radius + gap, rng.uniform(0, QUARTER))])
+
+    def pointer(self, case, rng):
+        base = rng.uniform(3, 5)
+        outline = needle(self.cx, self.cy, self.angle, 0.8 * self.radius, base)
+        case.path('needle', outline, rng.choice([1, 1.5]), 1 / 16)
+        hub = [('cubic', c) for c in circle(self.cx, self.cy, rng.uniform(8, 14), self.angle)]
+        case.path('hub', hub, rng.choice([1, 1.5, 2]), 1 / 16)
+
+
+def workload(case):
+    rng = random.Random(1)
+    tests = 0
+    while tests < 20000:
+        gauge = Gauge(rng)
+        part = Case()
+        gauge.face(part, rng)
+        gauge.pointer(part, rng)
+        tests += run_stream(part.words).tests
+        case.words += part.words
+        case.labels += part.labels
+
+
+def arcs(case):
+    rng = random.Random(2)
+    for k in range(160):
+        radius = rng.uniform(100, 400)
+        cx = rng.uniform(radius, 2040 - radius)
+        cy = rng.uniform(radius, 2040 - radius)
+        segment = arc(cx, cy, radius, rng.uniform(0, 4 * QUARTER))
+        case.path(f'arc {round(radius, -2):.0f}', [('cubic', segment)],
+                  rng.choice([1, 2, 3, 4, 5, 6]), 1 / 16)
+
+
+# Directed shapes
+
+def precision(case):
+    for tolerance in (1 / 8, 1 / 16):
+        t = 'at 1/8' if tolerance == 1 / 8 else 'at 1/16'
+        for radius in (60, 150, 400):
+            for k in range(4):
+                start = k * QUARTER + math.radians(17 * k)
+                case.path(f'arc {radius} {t}', [('cubic', arc(1000, 1000, radius, start))], 3, tolerance)
+        for length in (150, 320):
+            for k, angle in enumerate((0.3, 1.9, 3.6)):
+                case.path(f'needle {length} {t}', needle(1000, 1000, angle, length, 4), 1.5, tolerance)
+
+
+DIRECTIONS = [(1, 0), (0, 1), (1, 1), (-1, 0), (0, -1), (-1, 1), (1, -1), (-1, -1)]
+
+
+def tick(rng, dx, dy, fractions):
+    """Straight segment with its control points at the given fractions of its length."""
+    length = rng.choice([5, 8, 12, 20, 32, 40])
+    x0 = rng.randint(200, 1800) + rng.randint(0, 15) / 16
+    y0 = rng.randint(200, 1800) + rng.randint(0, 15) / 16
+    points = [units(x0 + dx * length * f, y0 + dy * length * f) for f in fractions]
+    return ('quad' if len(points) == 3 else 'cubic', points)
+
+
+def ticks(case):
+    rng = random.Random(3)
+    case.path('example', [('quad', [units(100, 100), units(105, 100), units(110, 100)])], 3, 1 / 16)
+    for dx, dy in DIRECTIONS:
+        for k in range(2):
+            case.path('tick quadratic', [tick(rng, dx, dy, (0, 0.5, 1))], rng.choice([1, 1.5, 2, 3]), 1 / 16)
+            case.path('tick cubic', [tick(rng, dx, dy, (0, 1 / 3, 2 / 3, 1))], rng.choice([1, 1.5, 2, 3]), 1 / 16)
+
+
+def cusp(case):
+    for scale in (1, 4, 12, 40, 120):
+        points = [units(500 + scale * x, 500 + scale * y) for x, y in ((0, 0), (3, 3), (0, 3), (3, 0))]
+        case.path(f'cusp x{scale}', [('cubic', points)], 2, 1 / 16)
+        mirrored = [units(1500 - scale * x, 500 + scale * y) for x, y in ((0, 0), (3, 3), (0, 3), (3, 0))]
+        case.path(f'cusp mirrored x{scale}', [('cubic', mirrored)], 2, 1 / 16)
+    case.path('retracted cubic', [('cubic', [units(300, 900), units(300, 900), units(420, 960), units(400, 1000)])], 2, 1 / 16)
+    case.path('retracted quadratic', [('quad', [units(600, 900), units(600, 900), units(700, 980)])], 2, 1 / 16)
+    case.path('retracted both', [('cubic', [units(900, 900), units(900, 900), units(1000, 960), units(1000, 960)])], 2, 1 / 16)
+    case.path('retracted end', [('cubic', [units(1200, 900), units(1300, 880), units(1320, 1000), units(1320, 1000)])], 2, 1 / 16)
+
+
+def near_parallel(rise):
+    """Cubic whose end tangents are (64, 0) and (64, rise) pixels."""
+    p2 = units(228, 100 + rise / 3)
+    return [units(100, 100), units(164, 100), p2, (p2[0] + 64 * 16, p2[1] + round(rise * 16))]
+
+
+def nearpar(case):
+    for rise in (0.75, 1.0, 1.25):
+        for tolerance in (1 / 16, 1 / 256, 0):
+            case.path(f'rise {rise} tolerance {tolerance}', [('cubic', near_parallel(rise))], 2, tolerance)
+
+    # Turn by 90 degrees and mirror, so that the sine takes both signs
+    points = near_parallel(0.75)
+    case.path('turned', [('cubic', [(8000 - y, x) for x, y in points])], 2, 1 / 16)
+    case.path('mirrored', [('cubic', [(x, 8000 - y) for x, y in points])], 2, 1 / 16)
+
+
+def depth(case):
+    case.path('arc 400 at 1/256', [('cubic', arc(1000, 1000, 400, 0.4))], 3, 1 / 256)
+    case.path('arc 250 at 0', [('cubic', arc(1000, 1000, 250, 2.0))], 2, 0)
+    case.path('hairpin', [('cubic', [units(300, 300), units(330, 300), units(330, 306), units(300, 306)])], 6, 1 / 16)
+
+    # Almost a cusp, so the short loop between the two roots is cut finely
+    for gap in (0.02, 0.1):
+        points = [units(500 + 40 * x, 800 + 40 * y) for x, y in ((0, 0), (3, 3), (0, 3), (3 + gap, 0))]
+        case.path(f'near cusp {gap}', [('cubic', points)], 2, 1 / 16)
+
+
+def tagwrap(case):
+    case.path('long arc', [('cubic', arc(1000, 1000, 300, 0.7))], 3, 0)
+    case.parameters(1.5, 1 / 16)
+    for k in range(40):
+        y = 100 + 40 * k
+        case.path('tick', [('quad', [units(1500, y), units(1510, y), units(1520, y)])])
+
+
+def nearstraight(case):
+    case.path('review example', [('quad', [units(0, 0), units(100, 1 / 16), units(200, 1 / 16)])], 2, 1 / 16)
+    for bulge in (1 / 16, 1 / 8, 1 / 4, 1 / 2, 1):
+        for turn in range(4):
+            c, s = [(1, 0), (0, 1), (-1, 0), (0, -1)][turn]
+
+            def at(x, y):
+                return units(1000 + c * x - s * y, 1000 + s * x + c * y)
+
+            case.path(f'quadratic bulge {bulge}', [('quad', [at(0, 0), at(100, bulge), at(200, bulge)])], 2, 1 / 16)
+            case.path(f'cubic bulge {bulge}', [('cubic', [at(0, 0), at(70, bulge), at(140, bulge), at(200, 0)])],
+                      2, 1 / 16)
+
+    # Straight but unevenly parametrized, so the midpoints of curve and chord differ
+    rng = random.Random(4)
+    for dx, dy in DIRECTIONS[:3]:
+        case.path('collinear uneven', [tick(rng, dx, dy, (0, 0.25, 1))], 2, 1 / 16)
+        case.path('collinear uneven', [tick(rng, dx, dy, (0, 0, 1))], 2, 1 / 16)
+        case.path('collinear uneven', [tick(rng, dx, dy, (0, 0.1, 0.75, 1))], 2, 1 / 16)
+
+    for length in (100, 400, 1000):
+        case.path(f'long quadratic {length}', [('quad', [units(-500, -800), units(-500 + length / 2, -800 + length / 200),
+                                                        units(-500 + length, -800)])], 3, 1 / 16)
+
+
+def saturate(case):
+    edge = 2047.9375
+    case.path('top edge', [('quad', [units(-2048, -2048), units(0, -2048), units(edge, -2048)])], 255.99, 1 / 16)
+    case.path('right edge', [('cubic', [units(edge, -2048), units(edge, -700), units(edge, 700), units(edge, edge)])],
+              255.99, 1 / 16)
+    case.path('corner arc', [('cubic', arc(1900, 1900, 140, 0.0))], 200, 1 / 8)
+    case.path('far corner', [('cubic', arc(-1900, -1900, 140, 2.0))], 120, 1 / 8)
+    case.path('diagonal', [('quad', [units(-2048, edge), units(0, 0), units(edge, -2048)])], 200, 1 / 16)
+    case.path('sweep', [('cubic', [units(-2000, 0), units(-2000, -2048), units(2000, edge), units(2000, 0)])], 160, 1 / 4)
+
+
+def mixed(case):
+    rng = random.Random(11)
+
+    # Open with a segment before any path parameters
+    case.path('before parameters', [('quad', [units(10, 10), units(20, 10), units(30, 10)])])
+
+    for k in range(60):
+        cx = rng.uniform(-1800, 1800)
+        cy = rng.uniform(-1800, 1800)
+        count = rng.randint(1, 4)
+        case.parameters(rng.choice([0.5, 1, 2, 4, 8]), rng.choice([1 / 16, 1 / 8, 1 / 4, 1 / 2]))
+        x, y = cx, cy
+        for s in range(count):
+            op = rng.choice(['quad', 'cubic'])
+            points = [(x, y)] + [(x + rng.uniform(-120, 120), y + rng.uniform(-120, 120)) for _ in range(3)]
+            x, y = points[2] if op == 'quad' else points[3]
+            case.segment(op, [units(*p) for p in points], s == count - 1, 'random')
+
+            # Put no-operation words and a change of parameters between segments
+            if rng.random() < 0.2:
+                case.noop((rng.randint(3, 7) << 157) | rng.getrandbits(157))
+            if s == 0 and count > 1 and rng.random() < 0.3:
+                case.parameters(rng.choice([1, 3, 6]), rng.choice([1 / 16, 1 / 8]))
+
+
+CASES = {
+    'workload': workload,
+    'arcs': arcs,
+    'precision': precision,
+    'ticks': ticks,
+    'cusp': cusp,
+    'nearpar': nearpar,
+    'depth': depth,
+    'tagwrap': tagwrap,
+    'nearstraight': nearstraight,
+    'saturate': saturate,
+    'mixed': mixed,
+}
+
+
+# Files
+
+def write_case(name, case, out, stepping='A', command=COMMAND):
+    stream = run_stream(case.words, stepping)
+    header = f'// {command}\n'
+
+    def write(suffix, lines):
+        (out / f'{name}.{suffix}.hex').write_text(header + ''.join(line + '\n' for line in lines))
+
+    write('in', [f'{w:040x}' for w in case.words])
+    write('exp', [f'{w:052x}' for w in stream.words])
+    write('piece', [f'{(p.tests << 32) | (p.path << 16) | len(p.words):016x}' for p in stream.pieces])
+    write('meta', [f'{v:08x}' for v in (len(case.words), len(stream.words), len(stream.pieces),
+                                         stream.paths, stream.tests)])
+    return stream
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the test cases and their expected output.')
+    parser.add_argument('--out', type=Path, default=DEFAULT_OUT)
+    parser.add_argument('--stepping', default='A', choices='AB')
+    parser.add_argument('cases', nargs='*', default=list(CASES))
+    args = parser.parse_args()
+
+    # Keep B stepping results out of the committed cases
+    command = COMMAND
+    if args.stepping == 'B':
+        if args.out == DEFAULT_OUT:
+            parser.error('give --out for the B stepping')
+        command = f'PYTHONPATH=model python3 -m stroker_model.cases --stepping B --out {args.out}'
+    args.out.mkdir(parents=True, exist_ok=True)
+    for name in args.cases:
+        stream = write_case(name, build(CASES[name]), args.out, args.stepping, command)
+        print(f'{name}: {stream.intake_words} intake words, {len(stream.words)} output words, '
+              f'{len(stream.pieces)} pieces, {stream.paths} paths, {stream.tests} tests, '
+              f'{stream.limit} at the depth limit' + (', overflow' if stream.overflow else ''))
+
+
+if __name__ == '__main__':
+    main()
