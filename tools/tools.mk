@@ -1,0 +1,34 @@
+# Tool commands and options
+
+# Threads, the same in every call
+THREADS := 8
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_EFFORT := medium
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* \
+                  sg13g2_dlygate* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+SYNTH_REF = $(SYNTH) ref --top $(DESIGN) --threads $(THREADS) --remove-port scan_out \
+            $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -G ,$(SYNTH_PARAMETERS))
+# Messages of synthesis that mean a constraint failed or matched nothing
+SYNTH_SDC_FAULTS := SDC-001|SDC-002|SDC-003
+
+# Layout
+PNR := laypnr
+PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
+# Messages of the timer that mean a constraint matched nothing
+PNR_SDC_FAULTS := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# Simulation
+SIM := poppy
+
+# Equivalence
+EQCHECK := eqcheck
+EQCHECK_BUDGET_S := 3600
+# Findings of the reference under which an x of the RTL may take any value in the netlist
+EQCHECK_DONT_CARE := ^(x|undriven|full_case|parallel_case) 
+
+# Pictures
+VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -no_init -threads $(THREADS) -exit
