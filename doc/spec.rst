@@ -41,6 +41,7 @@ Quantity           Format          Range
 input coordinate   s16, 4 frac     -2048 to 2047.9375 px
 loop coordinate    s20, 8 frac     -2048 to 2047.996 px
 offset point       s21, 8 frac     -4096 to 4095.996 px
+control point      s23, 8 frac     -16384 to 16383.996 px
 unit normal        s16, 14 frac    -1.0 to 1.0
 curve parameter    u17, 16 frac    0 to 1.0
 half-width         u16, 8 frac     0 to 255.996 px
@@ -136,3 +137,57 @@ emitted. A sub-curve that fails below depth 8 is split: the left half returns
 to the issue stage with depth plus one, and the right half is pushed onto the
 context's stack. After an accept, the context's top stack entry is popped and
 issued next; with an empty stack the piece is complete.
+
+Loop schedule
+-------------
+
+Each context owns one issue slot of the loop, which is exactly 28 stages long.
+The slot counter runs from 0 to 27, and context ``c`` issues when it equals
+``c``. Slots at or above ``CONTEXTS`` are never loaded, so with fewer than 28
+contexts the loop completes at most ``CONTEXTS``/28 tests a cycle. A context
+has at most one sub-curve in flight, and its decision is back at the issue
+stage 28 cycles after it left.
+
+At its issue slot a context takes exactly one of three sources: its own
+returned sub-curve (the left half after a split, or the whole sub-curve after
+a replay), the entry popped from its stack, or, when it is free, the next piece
+from the piece queue. The stack therefore sees at most one access a cycle, a
+push on a split or a pop on an accept, and piece loading never uses it.
+
+A sub-curve that passes but whose word would find no room in the output FIFO,
+counting the words already on their way to it, becomes a replay: it issues again
+unchanged on its context's next turn. A replay is not a test, so the TESTS
+counter and the throughput figure leave it out. Order within a context is kept.
+
+Rates
+-----
+
+The loop completes one test a cycle while every slot holds work. A piece cut
+into k quads takes 2k-1 tests. Curve analysis delivers a cubic's pieces within
+16 cycles and a quadratic's within 8, so the loop stays busy while the pieces
+average more than 16 tests a cubic and 8 a quadratic. A stream of straight
+ticks costs one test a piece and is bound by curve analysis at one tick every
+8 cycles (quadratics) or 16 cycles (cubics).
+
+Clocks and resets
+-----------------
+
+``clk`` (7.14 ns) drives every core register and the clock pins of the 16
+macros. ``ring_clk`` (50 ns) drives the ring node's own half. The two clocks
+are asynchronous. Two crossings join them, both qualified by a synchronized
+handshake: the control word from the ring to the core, and the snapshot of the
+status and counters from the core to the ring.
+
+Both edges of each reset are synchronized to the clock of the logic it clears,
+so a reset never changes a register between clock edges while logic that reads
+it keeps running. Each reset is synchronized in its own domain, where it clears
+that domain, and in the other domain, where it clears that domain's half of the
+crossings. In ``scan_mode`` the synchronizers pass the reset ports straight
+through.
+
+A reset must be held low for at least 4 cycles of ``ring_clk`` and 8 cycles of
+``clk`` (200 ns at the functional clocks), with both clocks running. This covers
+two synchronizer stages and one sampling uncertainty in the slower domain, and
+the two-cycle synchronizer and the deepest reset fan-out in the core. The effect
+of each reset alone is given in the interface document (Stroker interface,
+Resets).

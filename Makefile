@@ -1,0 +1,176 @@
+# Stroker build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN := stroker
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT := $(BUILD)/layout
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+include tools/tools.mk
+
+# Kit views: the platform's cells, and each macro from the platform if it has one, else from the kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(SRAM_DIR)/$(1)))
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef/$(macro).lef))
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACROS),$(call view,lib/$(macro)_slow_1p08V_125C.lib))
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach macro,$(MACROS),$(call view,lib/$(macro)_fast_1p32V_m55C.lib))
+
+# Sources from design.json; RTL_FILES on the command line stands in while it is missing
+DESIGN_JSON := design.json
+json_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES ?= $(call json_list,files)
+RTL_INCLUDES ?= $(call json_list,inc)
+endif
+RTL_INCLUDES ?=
+CONTEXTS ?=
+SYNTH_PARAMETERS := $(if $(CONTEXTS),CONTEXTS=$(CONTEXTS))
+
+# Constraints
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc /opt/signoff/sdc.tcl
+
+# Units counted after synthesis, and the decide-stage registers that keep slack for the first ECO
+UNITS := seg_intake curve_analysis context_table fit_loop subdiv_stack out_link ring_node
+RESERVE_PATTERN := *decide*
+RESERVE_NS := 1.0
+
+export DESIGN_NAME := $(DESIGN)
+export SDC_FILE := $(SDC_FUNC)
+export REPORTS_DIR := $(REPORTS)
+export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
+
+.PHONY: all synth floorplan pdn place cts early equiv check-floorplan flow-ci picture clean FORCE
+all: place
+
+# Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
+# inputs are the same bytes
+define sign
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new || { rm -f $@.new; exit 1; }
+	@printf '%s\n' '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run a stage, keep its log, and record its run time
+define timed
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "make: $(1)"
+	@start=$$SECONDS; $(2) 2>&1 | tee $(LOGS)/$(1).log; status=$$?; \
+	echo "$(1) $$((SECONDS - start)) s, exit $$status" | tee -a $(LOGS)/times.txt; exit $$status
+endef
+
+# Fail a stage on a constraint that failed or matched nothing
+define no_sdc_faults
+	@if grep -E '$(2)' $(LOGS)/$(1).log; then echo "make: $(1): a constraint failed or matched nothing"; exit 1; fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SLOW_LIBS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+LAYOUT_INPUTS := flow/setup.tcl tools/tools.mk $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIBS) $(FAST_LIBS) \
+                 $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(DESIGN).synth.v
+
+$(STAMPS)/synth.sig: FORCE
+	@test -n "$(RTL_FILES)" || { echo "make: no design.json; give RTL_FILES"; exit 1; }
+	$(call sign,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS) $(RTL_INCLUDES) $(UNITS) $(RESERVE_PATTERN) $(RESERVE_NS))
+
+$(SYNTH_DIR)/$(DESIGN).synth.v: $(STAMPS)/synth.sig
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call timed,1_synth,SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(DESIGN) SYNTH_THREADS=$(THREADS) \
+	    SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	    SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	    SYNTH_SDC=$(SDC_FUNC) SYNTH_UNITS="$(UNITS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SYNTH_RESERVE_PATTERN="$(RESERVE_PATTERN)" SYNTH_RESERVE_NS=$(RESERVE_NS) $(SYNTH_RUN))
+	$(call no_sdc_faults,1_synth,$(SYNTH_SDC_FAULTS))
+	@cp $(SYNTH_DIR)/units.rpt $(REPORTS)/1_synth_units.rpt && cat $(REPORTS)/1_synth_units.rpt
+
+# Floorplan, with the scan swap
+floorplan: $(LAYOUT)/2_1_floorplan.odb
+
+$(STAMPS)/floorplan.sig: $(SYNTH_DIR)/$(DESIGN).synth.v FORCE
+	$(call sign,$< flow/floorplan.tcl flow/scan.tcl $(LAYOUT_INPUTS))
+
+$(LAYOUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sig
+	@mkdir -p $(LAYOUT)
+	$(call timed,2_1_floorplan,NETLIST=$(SYNTH_DIR)/$(DESIGN).synth.v DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
+	    $(PNR_RUN) flow/floorplan.tcl)
+	$(call no_sdc_faults,2_1_floorplan,$(PNR_SDC_FAULTS))
+
+# Power grid
+pdn: $(LAYOUT)/2_2_pdn.odb
+
+$(STAMPS)/pdn.sig: $(LAYOUT)/2_1_floorplan.odb FORCE
+	$(call sign,$< flow/pdn.tcl $(LAYOUT_INPUTS))
+
+$(LAYOUT)/2_2_pdn.odb: $(STAMPS)/pdn.sig
+	$(call timed,2_2_pdn,DB_IN=$(LAYOUT)/2_1_floorplan.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/pdn.tcl)
+
+# Global placement, scan stitching and repair
+place: $(LAYOUT)/3_place.odb
+
+$(STAMPS)/place.sig: $(LAYOUT)/2_2_pdn.odb FORCE
+	$(call sign,$< flow/place.tcl flow/scan.tcl $(LAYOUT_INPUTS))
+
+$(LAYOUT)/3_place.odb: $(STAMPS)/place.sig
+	$(call timed,3_place,DB_IN=$(LAYOUT)/2_2_pdn.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) NETLIST_OUT=$(@:.odb=.v) \
+	    $(PNR_RUN) flow/place.tcl)
+	$(call no_sdc_faults,3_place,$(PNR_SDC_FAULTS))
+
+# Clock tree, first draft
+cts: $(LAYOUT)/4_cts.odb
+
+$(STAMPS)/cts.sig: $(LAYOUT)/3_place.odb FORCE
+	$(call sign,$< flow/cts.tcl $(LAYOUT_INPUTS))
+
+$(LAYOUT)/4_cts.odb: $(STAMPS)/cts.sig
+	$(call timed,4_cts,DB_IN=$(LAYOUT)/3_place.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/cts.tcl)
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(LAYOUT)/3_place.odb
+	$(call timed,check_floorplan,DB_IN=$< $(PNR_RUN) scripts/check_floorplan.tcl)
+
+# Synthesis through global placement, as CI runs it
+flow-ci: place check-floorplan
+
+# Constraints and taps of the placed design, by the sign-off command
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+early: $(LAYOUT)/3_place.def
+	$(call timed,early,signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/$(DESIGN).early)
+
+# Equivalence of the placed netlist with the RTL, scan held off; the checker wants real paths and inputs one folder down
+EQ_DIR := $(BUILD)/equiv
+comma := ,
+equiv: $(LAYOUT)/3_place.odb
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(call timed,equiv_ref,$(SYNTH_REF) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(RTL_FILES))
+	$(call timed,equiv_netlist,DB_IN=$< NETLIST_OUT=$(EQ_DIR)/in/net.v $(PNR_RUN) tools/equiv/netlist.tcl)
+	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(subst $() $(),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))'))|" \
+	    -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
+	    -e "s|@GOLDEN_X@|$$(grep -qE '$(EQCHECK_DONT_CARE)' $(EQ_DIR)/in/ref.found && echo dont_care || echo free)|" \
+	    tools/equiv/$(DESIGN).yaml.in > $(EQ_DIR)/job.yaml
+	$(call timed,equiv,(cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml))
+
+# Layout picture of the placed design
+picture: $(REPORTS)/3_place.png
+
+$(REPORTS)/3_place.png: $(LAYOUT)/3_place.odb flow/picture.tcl
+	$(call timed,picture,DEF_IN=$(LAYOUT)/3_place.def IMAGE_OUT=$@ $(VIEWER_RUN) flow/picture.tcl)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff

@@ -1,0 +1,204 @@
+# Stroker floorplan
+
+source flow/setup.tcl
+
+# Size the outline from area. The 16 macros take 12 x 702.83 x 136.97 + 4 x 784.48 x 118.78 = 1.528 mm2, and about
+# 47,000 cells of the scan netlist are estimated at 1.1 mm2. At 46% starting utilization the core is
+# (1.528 + 1.1) / 0.46 = 5.71 mm2, which at 1.3 : 1 is 2,725 x 2,096 um. That is rounded up to whole sites (0.48 um)
+# and rows (3.78 um): 5,688 sites by 556 rows, 2,730.24 x 2,101.68 um. The outline follows the measured area at RTL freeze.
+set site 0.48
+set row 3.78
+set core_width [expr {5688 * $site}]
+set core_height [expr {556 * $row}]
+
+# Leave a margin of whole sites and rows between die and core for the pins
+set margin_x [expr {32 * $site}]
+set margin_y [expr {4 * $row}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
+
+# Lay tracks on the cells' grid, 0.48 um across and 0.42 um up, and the platform's on TopMetal1
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Name the interface that a macro serves: the first top port that is reached from its pins through up to four
+# cells, on nets of at most 32 pins, so that clocks, resets and enables are not followed
+proc served_interface {inst} {
+    set seen [dict create $inst 1]
+    set front [list $inst]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach cell $front {
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} continue
+                foreach bterm [$net getBTerms] {
+                    return [lindex [split [$bterm getName] _] 0]
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {![dict exists $seen $neighbour]} {
+                        dict set seen $neighbour 1
+                        lappend next $neighbour
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return ""
+}
+
+# Find the macros by master, in bank order, and part the two-port ones by the interface they serve
+set block [ord::get_db_block]
+set intake_macros {}
+set output_macros {}
+set stack_macros {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [$inst getName] $inst]
+    }
+}
+foreach pair [lsort -dictionary -index 0 $macros] {
+    set inst [lindex $pair 1]
+    switch [[$inst getMaster] getName] {
+        RM_IHPSG13_2P_256x32_c2_bm_bist {
+            switch [served_interface $inst] {
+                seg {lappend intake_macros $inst}
+                out {lappend output_macros $inst}
+                default {error "floorplan: [$inst getName] serves neither the intake nor the output link"}
+            }
+        }
+        RM_IHPSG13_1P_256x64_c2_bm_bist {
+            lappend stack_macros $inst
+        }
+    }
+}
+# Channels in front of the pin edges, and the gap between two macro backs, in whole rows
+set shared_channel [expr {16 * $row}]
+set single_channel [expr {11 * $row}]
+set back_gap [expr {2 * $row}]
+
+# Stack a column of macros from the bottom. Pins lie on the bottom edge, so MX faces them up and R0 down: each MX
+# macro faces the R0 macro above it across a shared channel, and a last MX macro faces a single channel above it.
+# Returns the soft blockages that cover the channels.
+proc place_column {macros x y} {
+    global row shared_channel single_channel back_gap core_x0 core_y0
+    set channels {}
+    set count [llength $macros]
+    for {set i 0} {$i < $count} {incr i} {
+        set inst [lindex $macros $i]
+        set height [expr {[[$inst getMaster] getHeight] / 1000.0}]
+        set width [expr {[[$inst getMaster] getWidth] / 1000.0}]
+        set orient [expr {$i % 2 ? "R0" : "MX"}]
+        place_macro -macro_name [$inst getName] -location [list [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]] \
+            -orientation $orient -exact
+        set top [expr {$y + $height}]
+        if {$orient eq "MX"} {
+            set gap [expr {$i == $count - 1 ? $single_channel : $shared_channel}]
+            lappend channels [list $x $top [expr {$x + $width}] [expr {$top + $gap}]]
+        } else {
+            set gap $back_gap
+        }
+        set y [expr {ceil(($top + $gap) / $row - 1e-6) * $row}]
+    }
+    return $channels
+}
+
+# Measure a column's height with the same steps, to centre it
+proc column_height {macros} {
+    global row shared_channel single_channel back_gap
+    set y 0.0
+    set count [llength $macros]
+    for {set i 0} {$i < $count} {incr i} {
+        set height [expr {[[[lindex $macros $i] getMaster] getHeight] / 1000.0}]
+        set top [expr {$y + $height}]
+        if {$i % 2} {
+            set gap $back_gap
+        } else {
+            set gap [expr {$i == $count - 1 ? $single_channel : $shared_channel}]
+        }
+        set y [expr {ceil(($top + $gap) / $row - 1e-6) * $row}]
+    }
+    return $y
+}
+
+# Place the intake column behind a 60 um strip of rows for the intake port registers on the west edge
+set port_strip 60.0
+set intake_x [expr {ceil(($port_strip + 10.0) / $site) * $site}]
+set intake_y [expr {round(($core_height - [column_height $intake_macros]) / 2 / $row) * $row}]
+set channels [place_column $intake_macros $intake_x $intake_y]
+
+# Place the output column in front of a strip of rows for out_link's port registers on the east edge
+set output_width [expr {[[[lindex $output_macros 0] getMaster] getWidth] / 1000.0}]
+set output_x [expr {floor(($core_width - $port_strip - 10.0 - $output_width) / $site) * $site}]
+set output_y [expr {round(($core_height - [column_height $output_macros]) / 2 / $row) * $row}]
+lappend channels {*}[place_column $output_macros $output_x $output_y]
+
+# Place the stack column at the centre, for the fit loop to ring it
+set stack_width [expr {[[[lindex $stack_macros 0] getMaster] getWidth] / 1000.0}]
+set stack_x [expr {round(($core_width - $stack_width) / 2 / $site) * $site}]
+set stack_y [expr {round(($core_height - [column_height $stack_macros]) / 2 / $row) * $row}]
+lappend channels {*}[place_column $stack_macros $stack_x $stack_y]
+
+# Fix the macros and report where they stand
+foreach inst [concat $intake_macros $output_macros $stack_macros] {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "floorplan: %-48s %-3s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+}
+
+# Cut the rows under the macros, with one row and ten sites of keep-out around each
+cut_rows -halo_width_x [expr {10 * $site}] -halo_width_y $row
+
+# Cover the channels with soft blockages, so that only the logic at the macro pins and buffers go there
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block \
+        [ord::microns_to_dbu [expr {$core_x0 + $x0}]] [ord::microns_to_dbu [expr {$core_y0 + $y0}]] \
+        [ord::microns_to_dbu [expr {$core_x0 + $x1}]] [ord::microns_to_dbu [expr {$core_y0 + $y1}]]]
+    $blockage setSoft
+}
+puts "floorplan: [llength $channels] channels under soft blockages"
+
+# Spare-cell islands, beside the decide stage and the ring node, come here once the decide stage has a place
+
+# Place the intake pins on the west edge beside the intake column
+set intake_top [expr {$core_y0 + $intake_y + [column_height $intake_macros]}]
+set_io_pin_constraint -pin_names [get_ports {seg_valid seg_ready seg_data[*]}] \
+    -region left:[expr {$core_y0 + $intake_y}]-$intake_top
+
+# Place the output link pins on the east edge beside the output column
+set output_top [expr {$core_y0 + $output_y + [column_height $output_macros]}]
+set_io_pin_constraint -pin_names [get_ports {out_valid out_data[*] out_credit out_link_up}] \
+    -region right:[expr {$core_y0 + $output_y}]-$output_top
+
+# Place the ring and scan pins on the south edge, the ring left of the centre and scan right of it
+set ring_pins [get_ports {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}]
+set_io_pin_constraint -pin_names $ring_pins \
+    -region bottom:[expr {$core_x0 + 0.30 * $core_width}]-[expr {$core_x0 + 0.45 * $core_width}]
+set_io_pin_constraint -pin_names [get_ports {scan_en scan_mode scan_in[*] scan_out[*]}] \
+    -region bottom:[expr {$core_x0 + 0.55 * $core_width}]-[expr {$core_x0 + 0.70 * $core_width}]
+
+# Place the clock and reset pins at the centre of the north edge
+set centre [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region top:[expr {$centre - 20}]-[expr {$centre + 20}]
+
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+# Swap the flops for scan flops, ahead of the power grid
+source flow/scan.tcl
+swap_scan_flops
+
+write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)

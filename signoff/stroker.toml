@@ -1,0 +1,63 @@
+# Stroker sign-off, A stepping
+include = "signoff/stroker.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/stroker.synth.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Scan ports stand in the RTL; chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and functional mode holds the scan controls low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset port is synchronized in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.*"]
+reason = "handshake request and acknowledge between clk and ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.*"]
+reason = "control word and status snapshot are held stable while the synchronized handshake qualifies them"
+
+# Functional outputs still toggle in shift, so they keep their functional budgets there
+[[timing.port]]
+name = "seg_ready"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+load_ff = 50
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 22.5]
