@@ -1,0 +1,143 @@
+// Normal seed
+
+module analysis_normal_seed (
+  input  logic [6:0] index,
+  output logic [16:0] seed
+);
+
+  // Seed for 2^31/sqrt(x) of the unit normal, from the reference model; the
+  // index is {parity of the bit length of x, six bits below its leading one}
+  always_comb begin
+    case (index)
+      7'd0: seed = 17'd92322;
+      7'd1: seed = 17'd91615;
+      7'd2: seed = 17'd90923;
+      7'd3: seed = 17'd90247;
+      7'd4: seed = 17'd89586;
+      7'd5: seed = 17'd88939;
+      7'd6: seed = 17'd88306;
+      7'd7: seed = 17'd87686;
+      7'd8: seed = 17'd87079;
+      7'd9: seed = 17'd86485;
+      7'd10: seed = 17'd85903;
+      7'd11: seed = 17'd85332;
+      7'd12: seed = 17'd84772;
+      7'd13: seed = 17'd84224;
+      7'd14: seed = 17'd83685;
+      7'd15: seed = 17'd83157;
+      7'd16: seed = 17'd82639;
+      7'd17: seed = 17'd82131;
+      7'd18: seed = 17'd81632;
+      7'd19: seed = 17'd81141;
+      7'd20: seed = 17'd80660;
+      7'd21: seed = 17'd80187;
+      7'd22: seed = 17'd79722;
+      7'd23: seed = 17'd79265;
+      7'd24: seed = 17'd78816;
+      7'd25: seed = 17'd78374;
+      7'd26: seed = 17'd77940;
+      7'd27: seed = 17'd77513;
+      7'd28: seed = 17'd77093;
+      7'd29: seed = 17'd76679;
+      7'd30: seed = 17'd76273;
+      7'd31: seed = 17'd75872;
+      7'd32: seed = 17'd75478;
+      7'd33: seed = 17'd75090;
+      7'd34: seed = 17'd74708;
+      7'd35: seed = 17'd74332;
+      7'd36: seed = 17'd73961;
+      7'd37: seed = 17'd73596;
+      7'd38: seed = 17'd73236;
+      7'd39: seed = 17'd72881;
+      7'd40: seed = 17'd72532;
+      7'd41: seed = 17'd72187;
+      7'd42: seed = 17'd71847;
+      7'd43: seed = 17'd71512;
+      7'd44: seed = 17'd71182;
+      7'd45: seed = 17'd70856;
+      7'd46: seed = 17'd70535;
+      7'd47: seed = 17'd70218;
+      7'd48: seed = 17'd69905;
+      7'd49: seed = 17'd69596;
+      7'd50: seed = 17'd69292;
+      7'd51: seed = 17'd68991;
+      7'd52: seed = 17'd68694;
+      7'd53: seed = 17'd68402;
+      7'd54: seed = 17'd68112;
+      7'd55: seed = 17'd67827;
+      7'd56: seed = 17'd67545;
+      7'd57: seed = 17'd67266;
+      7'd58: seed = 17'd66991;
+      7'd59: seed = 17'd66719;
+      7'd60: seed = 17'd66451;
+      7'd61: seed = 17'd66186;
+      7'd62: seed = 17'd65923;
+      7'd63: seed = 17'd65664;
+      7'd64: seed = 17'd130563;
+      7'd65: seed = 17'd129562;
+      7'd66: seed = 17'd128585;
+      7'd67: seed = 17'd127629;
+      7'd68: seed = 17'd126694;
+      7'd69: seed = 17'd125779;
+      7'd70: seed = 17'd124884;
+      7'd71: seed = 17'd124007;
+      7'd72: seed = 17'd123149;
+      7'd73: seed = 17'd122308;
+      7'd74: seed = 17'd121485;
+      7'd75: seed = 17'd120678;
+      7'd76: seed = 17'd119886;
+      7'd77: seed = 17'd119110;
+      7'd78: seed = 17'd118349;
+      7'd79: seed = 17'd117602;
+      7'd80: seed = 17'd116870;
+      7'd81: seed = 17'd116151;
+      7'd82: seed = 17'd115444;
+      7'd83: seed = 17'd114751;
+      7'd84: seed = 17'd114070;
+      7'd85: seed = 17'd113401;
+      7'd86: seed = 17'd112744;
+      7'd87: seed = 17'd112097;
+      7'd88: seed = 17'd111462;
+      7'd89: seed = 17'd110838;
+      7'd90: seed = 17'd110224;
+      7'd91: seed = 17'd109620;
+      7'd92: seed = 17'd109026;
+      7'd93: seed = 17'd108441;
+      7'd94: seed = 17'd107866;
+      7'd95: seed = 17'd107300;
+      7'd96: seed = 17'd106742;
+      7'd97: seed = 17'd106193;
+      7'd98: seed = 17'd105653;
+      7'd99: seed = 17'd105121;
+      7'd100: seed = 17'd104596;
+      7'd101: seed = 17'd104080;
+      7'd102: seed = 17'd103571;
+      7'd103: seed = 17'd103069;
+      7'd104: seed = 17'd102575;
+      7'd105: seed = 17'd102088;
+      7'd106: seed = 17'd101607;
+      7'd107: seed = 17'd101134;
+      7'd108: seed = 17'd100667;
+      7'd109: seed = 17'd100206;
+      7'd110: seed = 17'd99751;
+      7'd111: seed = 17'd99303;
+      7'd112: seed = 17'd98861;
+      7'd113: seed = 17'd98424;
+      7'd114: seed = 17'd97993;
+      7'd115: seed = 17'd97568;
+      7'd116: seed = 17'd97149;
+      7'd117: seed = 17'd96734;
+      7'd118: seed = 17'd96325;
+      7'd119: seed = 17'd95921;
+      7'd120: seed = 17'd95523;
+      7'd121: seed = 17'd95129;
+      7'd122: seed = 17'd94740;
+      7'd123: seed = 17'd94355;
+      7'd124: seed = 17'd93976;
+      7'd125: seed = 17'd93600;
+      7'd126: seed = 17'd93230;
+      7'd127: seed = 17'd92863;
+    endcase
+  end
+
+endmodule

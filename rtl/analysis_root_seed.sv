@@ -1,0 +1,143 @@
+// Square root seed
+
+module analysis_root_seed (
+  input  logic [6:0] index,
+  output logic [12:0] seed
+);
+
+  // Seed for 2^12/sqrt(X), X in [1/2, 2), at the middle of each of 64 intervals
+  // an octave; the index is {X >= 1, six bits below the leading one}
+  always_comb begin
+    case (index)
+      7'd0: seed = 13'd5770;
+      7'd1: seed = 13'd5726;
+      7'd2: seed = 13'd5683;
+      7'd3: seed = 13'd5640;
+      7'd4: seed = 13'd5599;
+      7'd5: seed = 13'd5559;
+      7'd6: seed = 13'd5519;
+      7'd7: seed = 13'd5480;
+      7'd8: seed = 13'd5442;
+      7'd9: seed = 13'd5405;
+      7'd10: seed = 13'd5369;
+      7'd11: seed = 13'd5333;
+      7'd12: seed = 13'd5298;
+      7'd13: seed = 13'd5264;
+      7'd14: seed = 13'd5230;
+      7'd15: seed = 13'd5197;
+      7'd16: seed = 13'd5165;
+      7'd17: seed = 13'd5133;
+      7'd18: seed = 13'd5102;
+      7'd19: seed = 13'd5071;
+      7'd20: seed = 13'd5041;
+      7'd21: seed = 13'd5012;
+      7'd22: seed = 13'd4983;
+      7'd23: seed = 13'd4954;
+      7'd24: seed = 13'd4926;
+      7'd25: seed = 13'd4898;
+      7'd26: seed = 13'd4871;
+      7'd27: seed = 13'd4845;
+      7'd28: seed = 13'd4818;
+      7'd29: seed = 13'd4792;
+      7'd30: seed = 13'd4767;
+      7'd31: seed = 13'd4742;
+      7'd32: seed = 13'd4717;
+      7'd33: seed = 13'd4693;
+      7'd34: seed = 13'd4669;
+      7'd35: seed = 13'd4646;
+      7'd36: seed = 13'd4623;
+      7'd37: seed = 13'd4600;
+      7'd38: seed = 13'd4577;
+      7'd39: seed = 13'd4555;
+      7'd40: seed = 13'd4533;
+      7'd41: seed = 13'd4512;
+      7'd42: seed = 13'd4490;
+      7'd43: seed = 13'd4470;
+      7'd44: seed = 13'd4449;
+      7'd45: seed = 13'd4429;
+      7'd46: seed = 13'd4408;
+      7'd47: seed = 13'd4389;
+      7'd48: seed = 13'd4369;
+      7'd49: seed = 13'd4350;
+      7'd50: seed = 13'd4331;
+      7'd51: seed = 13'd4312;
+      7'd52: seed = 13'd4293;
+      7'd53: seed = 13'd4275;
+      7'd54: seed = 13'd4257;
+      7'd55: seed = 13'd4239;
+      7'd56: seed = 13'd4222;
+      7'd57: seed = 13'd4204;
+      7'd58: seed = 13'd4187;
+      7'd59: seed = 13'd4170;
+      7'd60: seed = 13'd4153;
+      7'd61: seed = 13'd4137;
+      7'd62: seed = 13'd4120;
+      7'd63: seed = 13'd4104;
+      7'd64: seed = 13'd4080;
+      7'd65: seed = 13'd4049;
+      7'd66: seed = 13'd4018;
+      7'd67: seed = 13'd3988;
+      7'd68: seed = 13'd3959;
+      7'd69: seed = 13'd3931;
+      7'd70: seed = 13'd3903;
+      7'd71: seed = 13'd3875;
+      7'd72: seed = 13'd3848;
+      7'd73: seed = 13'd3822;
+      7'd74: seed = 13'd3796;
+      7'd75: seed = 13'd3771;
+      7'd76: seed = 13'd3746;
+      7'd77: seed = 13'd3722;
+      7'd78: seed = 13'd3698;
+      7'd79: seed = 13'd3675;
+      7'd80: seed = 13'd3652;
+      7'd81: seed = 13'd3630;
+      7'd82: seed = 13'd3608;
+      7'd83: seed = 13'd3586;
+      7'd84: seed = 13'd3565;
+      7'd85: seed = 13'd3544;
+      7'd86: seed = 13'd3523;
+      7'd87: seed = 13'd3503;
+      7'd88: seed = 13'd3483;
+      7'd89: seed = 13'd3464;
+      7'd90: seed = 13'd3444;
+      7'd91: seed = 13'd3426;
+      7'd92: seed = 13'd3407;
+      7'd93: seed = 13'd3389;
+      7'd94: seed = 13'd3371;
+      7'd95: seed = 13'd3353;
+      7'd96: seed = 13'd3336;
+      7'd97: seed = 13'd3319;
+      7'd98: seed = 13'd3302;
+      7'd99: seed = 13'd3285;
+      7'd100: seed = 13'd3269;
+      7'd101: seed = 13'd3252;
+      7'd102: seed = 13'd3237;
+      7'd103: seed = 13'd3221;
+      7'd104: seed = 13'd3205;
+      7'd105: seed = 13'd3190;
+      7'd106: seed = 13'd3175;
+      7'd107: seed = 13'd3160;
+      7'd108: seed = 13'd3146;
+      7'd109: seed = 13'd3131;
+      7'd110: seed = 13'd3117;
+      7'd111: seed = 13'd3103;
+      7'd112: seed = 13'd3089;
+      7'd113: seed = 13'd3076;
+      7'd114: seed = 13'd3062;
+      7'd115: seed = 13'd3049;
+      7'd116: seed = 13'd3036;
+      7'd117: seed = 13'd3023;
+      7'd118: seed = 13'd3010;
+      7'd119: seed = 13'd2998;
+      7'd120: seed = 13'd2985;
+      7'd121: seed = 13'd2973;
+      7'd122: seed = 13'd2961;
+      7'd123: seed = 13'd2949;
+      7'd124: seed = 13'd2937;
+      7'd125: seed = 13'd2925;
+      7'd126: seed = 13'd2913;
+      7'd127: seed = 13'd2902;
+    endcase
+  end
+
+endmodule
