@@ -68,7 +68,7 @@ module context_table #(
       );
 
       // Update the busy flag and stack count
-      clock_gate u_state_gate (.clk(clk), .enable(load_here || update_here), .test_enable(scan_en), .gclk(state_clk));
+      clock_gate u_state_gate (.clk(clk), .enable(load_here || update_here || !rst_n), .test_enable(scan_en), .gclk(state_clk));
 
       logic       busy_state;
       logic [3:0] count_state;
@@ -127,7 +127,7 @@ module context_table #(
       assign close = increment && pushed_last;
       assign open = path_open && (open_tag == 5'(t));
 
-      clock_gate u_tag_gate (.clk(clk), .enable(increment || decrement || open), .test_enable(scan_en), .gclk(tag_clk));
+      clock_gate u_tag_gate (.clk(clk), .enable(increment || decrement || open || !rst_n), .test_enable(scan_en), .gclk(tag_clk));
 
       logic [5:0] pending_state;
       logic       closed_state;

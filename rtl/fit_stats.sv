@@ -43,7 +43,7 @@ module fit_stats (
   end
 
   // Count cycles from the first issue, which counts as one
-  clock_gate u_elapsed_gate (.clk(clk), .enable(stats_clear || started || first_issue), .test_enable(scan_en), .gclk(elapsed_clk));
+  clock_gate u_elapsed_gate (.clk(clk), .enable(stats_clear || started || first_issue || !rst_n), .test_enable(scan_en), .gclk(elapsed_clk));
 
   always_ff @(posedge elapsed_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,7 +58,7 @@ module fit_stats (
   end
 
   // Count empty issue cycles as they happen
-  clock_gate u_running_gate (.clk(clk), .enable(stats_clear || count_empty), .test_enable(scan_en), .gclk(running_clk));
+  clock_gate u_running_gate (.clk(clk), .enable(stats_clear || count_empty || !rst_n), .test_enable(scan_en), .gclk(running_clk));
 
   always_ff @(posedge running_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,7 +71,7 @@ module fit_stats (
   end
 
   // Count decisions, replays aside
-  clock_gate u_tests_gate (.clk(clk), .enable(stats_clear || count_test), .test_enable(scan_en), .gclk(tests_clk));
+  clock_gate u_tests_gate (.clk(clk), .enable(stats_clear || count_test || !rst_n), .test_enable(scan_en), .gclk(tests_clk));
 
   always_ff @(posedge tests_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,7 +84,7 @@ module fit_stats (
   end
 
   // Hold the cycle and empty counts of the last decision
-  clock_gate u_snapshot_gate (.clk(clk), .enable(stats_clear || decide_valid), .test_enable(scan_en), .gclk(snapshot_clk));
+  clock_gate u_snapshot_gate (.clk(clk), .enable(stats_clear || decide_valid || !rst_n), .test_enable(scan_en), .gclk(snapshot_clk));
 
   always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
