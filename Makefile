@@ -46,7 +46,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc /opt/signoff/sdc.tc
 
 # Units counted after synthesis, and the decide-stage registers that keep slack for the first ECO
 UNITS := seg_intake curve_analysis context_table fit_loop subdiv_stack out_link ring_node
-RESERVE_PATTERN := *decide*
+RESERVE_PATTERN := *decide* *ctl_sel*
 RESERVE_NS := 1.0
 
 export DESIGN_NAME := $(DESIGN)

@@ -59,7 +59,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Both resets are asserted asynchronously and released through a synchronizer in each domain, so their wires are
-# bounded to one core period and have no hold check.
+# Both reset ports reach only two-flop synchronizers in each domain, which sample assertion and release alike, so
+# their wires are bounded to one core period and have no hold check.
 set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -150,9 +150,10 @@ A node takes a frame whose hop count is 0 and passes every frame on with the hop
 count less one (0 becomes 127), so a frame is taken by the node as many places
 down the ring as its hop count says. The stroker takes a write by writing the
 data byte into the addressed register, and a read by replacing the data byte
-with the register's value. A frame shorter than three bytes is passed on
-unchanged and not taken. Bytes after the third of a frame are passed on
-unchanged.
+with the register's value. A frame shorter than three bytes is not taken. Its
+header leaves before its length is known, so it too carries the hop count less
+one, and its other byte is passed on unchanged. Bytes after the third of a
+frame are passed on unchanged.
 
 Registers
 ~~~~~~~~~
@@ -187,8 +188,14 @@ CLEAR, and stop at their maximum value.
 
 A write to CONTROL is carried to the core by a handshake, so the core sees it
 about four cycles of ``ring_clk`` later. The core keeps its own copy of the
-control word. After a core reset the core asks for the word again, and the
-ring node sends it.
+control word. Writes that arrive while a transfer is under way are merged: the
+core then receives the latest word once more, and a CLEAR in any of the merged
+writes clears the counters once. After a core reset the core asks for the word
+again, and the ring node sends it. A write to SNAPSHOT while a snapshot is under
+way requests one more.
+
+STATUS bit 0 (idle) is set when curve analysis, the piece queue and the loop
+are empty and both buffers are empty.
 
 Resets
 ------
@@ -199,6 +206,12 @@ and 8 cycles of ``clk``. The core ports and the ring ports take no transfer
 while their domain is in reset: ``seg_ready``, ``out_valid``, ``out_link_up``
 and ``ring_out_valid`` are low, and ``out_credit`` and ``ring_in_valid`` are
 ignored.
+
+The ports open again at fixed edges after a reset ends: ``seg_ready`` can first
+be high at the third rising edge of ``clk`` after ``rst_n`` rises and
+``out_link_up`` at the fourth. The ring node takes bytes from the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises. Bytes that arrive earlier are
+dropped, so the node before the stroker must hold frames back for that long.
 
 =================  ==========================================================
 Reset              Effect

@@ -191,3 +191,48 @@ two synchronizer stages and one sampling uncertainty in the slower domain, and
 the two-cycle synchronizer and the deepest reset fan-out in the core. The effect
 of each reset alone is given in the interface document (Stroker interface,
 Resets).
+
+Loop stages
+-----------
+
+The carried record holds the tag, depth, both end normals and the sub-curve
+(233 bits), with the valid bit, stack count, tolerance (36 bits together) and
+half-width. The midpoint normal joins it at stage 11. The context number comes
+from the slot counter and is not carried. The table gives each stage's work,
+the carried bits and the stage's own registers, as counted in the RTL.
+
+=====  ==========================================================  =======  =====
+Stage  Work                                                        Carried  Own
+=====  ==========================================================  =======  =====
+0      issue select, context record read, piece load               270      --
+1      midpoint direction P3+P2-P1-P0, else the chord, else N0     270      45
+2      magnitude, leading one, scale to 15 bits                    270      33
+3-4    squares of the scaled direction, their sum                  270      187
+5      square-root seed table (seed and its square)                270      103
+6-7    x times the squared seed; sine and cosine                   270      317
+8      seed times the Newton term; magnitude of the sine,          270      141
+       straight flag, reciprocal seed, 1 - cos
+9      Newton result; sine times the reciprocal seed               270      127
+10     scaled direction times the result; reciprocal Newton term   270      190
+11     midpoint normal; h(1-cos) and the chord's dot product       302      172
+12     reciprocal of the sine, k and g                             302      63
+13-14  g r and k r, shared by both sides; h N0 and h N3            302      410
+15     rounded and limited ``a``; h NM                             286      217
+16     a u0 for both sides; offset endpoints, midpoint             286      465
+17     computed control points, offset midpoints                   286      345
+18     chord midpoint, error terms                                 286      441
+19     control-point select (``ctl_sel``)                          286      356
+20     midpoint errors, rounded output coordinates                 286      292
+21     pass; decide inputs (room, depth limit, stack state)        266      225
+22     decide                                                      --       480
+23     halves, stack request, output word, piece completion        --       700
+24-27  stack read and capture, pop select, return to issue         --       230
+=====  ==========================================================  =======  =====
+
+The offset endpoints are formed at stages 14 to 16, after the normals have
+waited in the carried record, which saves the registers that earlier endpoints
+would need. Every product is split over two stages at the wider operand. The
+seed table also stores the square of the seed, and the Newton terms, which
+always lie within about 510 LSB of one, are formed from a 10-bit difference.
+The decide stage only combines bits that stage 21 has registered, so that it
+keeps its slack reserve for the near-parallel test of the first ECO.

@@ -2,14 +2,14 @@
 
 source flow/setup.tcl
 
-# Size the outline from area. The 16 macros take 12 x 702.83 x 136.97 + 4 x 784.48 x 118.78 = 1.528 mm2, and about
-# 47,000 cells of the scan netlist are estimated at 1.1 mm2. At 46% starting utilization the core is
-# (1.528 + 1.1) / 0.46 = 5.71 mm2, which at 1.3 : 1 is 2,725 x 2,096 um. That is rounded up to whole sites (0.48 um)
-# and rows (3.78 um): 5,688 sites by 556 rows, 2,730.24 x 2,101.68 um. The outline follows the measured area at RTL freeze.
+# Size the outline from area. The 16 macros take 12 x 702.83 x 136.97 + 4 x 784.48 x 118.78 = 1.528 mm2. The first
+# synthesis of the whole RTL gave 1.810 mm2 of cells with 21,062 flops, and the scan swap adds 14.5 um2 a flop, so the
+# scan netlist holds 2.116 mm2. At 46% starting utilization the core is (1.528 + 2.116) / 0.46 = 7.92 mm2, which at
+# 1.3 : 1 is 3,209 x 2,468 um: 6,686 sites by 653 rows. The outline is provisional until RTL freeze.
 set site 0.48
 set row 3.78
-set core_width [expr {5688 * $site}]
-set core_height [expr {556 * $row}]
+set core_width [expr {6686 * $site}]
+set core_height [expr {653 * $row}]
 
 # Leave a margin of whole sites and rows between die and core for the pins
 set margin_x [expr {32 * $site}]

@@ -32,7 +32,7 @@ check_placement -verbose
 # Join the new cells' supply pins
 global_connect
 
-# Report slack overall, and at the decide stage with the flow's reserve and against the sign-off uncertainty
+# Report slack overall, and at the decide stage and control-point select with the flow's reserve and against the sign-off uncertainty
 estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $reports/3_place_slack.rpt
 report_tns -digits 3 >> $reports/3_place_slack.rpt
@@ -50,14 +50,26 @@ foreach uncertainty [list [expr {0.2 + $::env(RESERVE_NS)}] 0.2] {
 report_checks -path_delay max -to $reserved_data_pins -digits 3 > $reports/3_place_decide.rpt
 report_checks -path_delay max -to $reserved_data_pins -group_path_count 20 -format end -digits 3 >> $reports/3_place_decide.rpt
 set_clock_uncertainty -setup [expr {0.2 + $::env(RESERVE_NS)}] $reserved_clock_pins
-puts [format "place: worst slack %.3f ns, total negative slack %.3f ns, decide stage %.3f ns (%.3f ns with the reserve)" \
+puts [format "place: worst slack %.3f ns, total negative slack %.3f ns, decide and control-point select %.3f ns (%.3f ns with the reserve)" \
     [worst_slack -max] [total_negative_slack -max] [lindex $decide_slack 1] [lindex $decide_slack 0]]
 
 # Fail on an unconstrained endpoint
 check_setup -verbose -unconstrained_endpoints > $reports/3_place_unconstrained.rpt
 set text [read [set file [open $reports/3_place_unconstrained.rpt]]]
 close $file
-if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count]} {
+# Pass the reset synchronizers' first stages, which the reset ports reach under a maximum delay alone: the timer
+# lists them since they have no clocked launch, though their setup is bounded
+set count 0
+foreach {- pin} [regexp -all -inline -line {^\s+(\S+/\S+)$} $text] {
+    with_output_to_variable path {report_checks -to [get_pins $pin] -path_delay max}
+    if {[regexp {max_delay} $path] && [regexp {\(input port\)} $path]} {
+        puts "place: $pin is bounded by a maximum delay from a port"
+        continue
+    }
+    puts "place: $pin is unconstrained"
+    incr count
+}
+if {$count} {
     error "place: $count unconstrained endpoints, listed in $reports/3_place_unconstrained.rpt"
 }
 

@@ -31,15 +31,18 @@ if {![info exists ::env(DB_IN)]} {
 # Read the functional constraints
 read_sdc $::env(SDC_FILE)
 
-# Time the decide-stage registers with 1.0 ns more setup uncertainty, so that repair keeps that much slack there for the
+# Time the decide-stage and control-point select registers with 1.0 ns more setup uncertainty, so that repair keeps that much slack there for the
 # near-parallel ECO's gates, and the SRAM clock pins with 0.1 ns more hold uncertainty, so that hold repair leaves a
 # margin at the macro inputs. Both margins are the flow's own and stay out of the sign-off constraints.
 proc apply_flow_margins {} {
     global reserved_clock_pins reserved_data_pins
     set reserved {}
     foreach cell [all_registers -cells -edge_triggered] {
-        if {[string match $::env(RESERVE_PATTERN) [get_full_name $cell]]} {
-            lappend reserved $cell
+        foreach pattern $::env(RESERVE_PATTERN) {
+            if {[string match $pattern [get_full_name $cell]]} {
+                lappend reserved $cell
+                break
+            }
         }
     }
     set reserved_clock_pins [get_pins -of_objects $reserved -filter "is_clock == 1"]
