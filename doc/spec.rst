@@ -236,3 +236,61 @@ seed table also stores the square of the seed, and the Newton terms, which
 always lie within about 510 LSB of one, are formed from a 10-bit difference.
 The decide stage only combines bits that stage 21 has registered, so that it
 keeps its slack reserve for the near-parallel test of the first ECO.
+
+Size
+----
+
+The requirements plan about 31,000 standard cells, and the architecture's
+recount about 47,000. The first synthesis of the whole RTL, at 7.14 ns with
+registers kept, counted the following.
+
+=================  =========  =========  ==========
+Unit               28 ctx     24 ctx     Flops (28)
+=================  =========  =========  ==========
+seg_intake               625        626         331
+curve_analysis        34,015     34,008       6,204
+context_table          4,689      4,306       1,400
+fit_loop              61,664     61,816      12,335
+subdiv_stack             352        352         229
+out_link                 810        812         456
+ring_node                466        468         267
+top level                113        115           8
+total                102,734    102,503      21,230
+=================  =========  =========  ==========
+
+``CONTEXTS`` moves the count by only 231 cells over its range, since the loop's
+registers belong to its 28 stages and not to its contexts. It is set to 24, the
+value nearest the planned size. With 24 contexts the loop completes at most
+24/28 tests a cycle. The planned size is corrected to the measured count, and
+the cell area of 1.81 mm2 (2.12 mm2 with scan flops) sets the outline. The
+count is above the sign-off ceiling of 93,000 logic cells, so the area of curve
+analysis and of the loop is being reduced without a change to any result.
+
+Floorplan
+---------
+
+The outline is a landscape rectangle of 1.3 to 1 at 46% starting utilization,
+counted as the cell area of the scan netlist plus the macro area over the core.
+With 2.116 mm2 of cells and 1.528 mm2 of macros the core is 7.92 mm2, or
+3,209 by 2,468 um. This outline is provisional until RTL freeze.
+
+================  ============================================================
+Region            Contents
+================  ============================================================
+west              a 60 um strip of rows for the intake port registers, then the
+                  five intake macros in a column, curve analysis above and
+                  below them
+centre            the four stack macros in a column, with the loop placed around
+                  them
+east              the seven output macros in a column, then a strip of rows for
+                  the output link's port registers
+south edge        ring and scan pins, the ring node nearby
+north edge        ``clk`` and ``rst_n`` at the centre
+================  ============================================================
+
+Each macro has its pins on its bottom edge. Macros alternate between MX and R0
+so that pairs face each other across a shared channel of 60 um, and a single
+pin edge faces a channel of 40 um. The channels carry soft placement
+blockages. Signals route on Metal2 to Metal5. The grid has Metal1 rails,
+Metal5 straps east to west over the rows and across the macros' Metal4 supply
+pins, and TopMetal1 straps north to south, which are the block's supply pins.

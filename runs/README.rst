@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is at the slow
+corner with 5% derates and 0.2 ns setup uncertainty, on estimated wires until
+routing. Area is the standard-cell area without the macros. A record for each
+row stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+   * - s1
+     - first full RTL, 28 contexts
+     - synthesis
+     - +0.007 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 102,734
+     - 1.819
+   * - s2
+     - as s1, 24 contexts
+     - synthesis
+     - +0.007 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 102,503
+     - 1.810
+   * - p1
+     - as s2
+     - placement with repair
+     - +0.153
+     - 0
+     - not run
+     - 0.099 (placer)
+     - not run
+     - 110,000 (with ties and buffers)
+     - 2.15 (scan, repaired)
