@@ -294,3 +294,33 @@ pin edge faces a channel of 40 um. The channels carry soft placement
 blockages. Signals route on Metal2 to Metal5. The grid has Metal1 rails,
 Metal5 straps east to west over the rows and across the macros' Metal4 supply
 pins, and TopMetal1 straps north to south, which are the block's supply pins.
+
+Steppings
+---------
+
+The A stepping ships without the two ECOs. Its decide stage and control-point
+select keep 1.0 ns of setup slack, the status bit 7 and the control bit 7 are
+reserved and read 0, and the offset start points of both sides are already
+registered at stage 18 for the line of the first ECO.
+
+The B stepping adds both ECOs, as the reference model's B stepping defines
+them:
+
+1. A sub-curve whose sine (Q14) is below 256, that is 1/64, is split instead
+   of accepted. At the depth limit it is emitted as a line, with the control
+   point equal to the offset start point of its side. The tolerance test of
+   such a sub-curve still uses the chord midpoint as its control point, and
+   only the emitted word carries the start point.
+2. A sticky depth-overflow flag in the ``clk`` domain is set when a
+   sub-curve is accepted at the depth limit while out of tolerance by that
+   test. It travels in the status snapshot (STATUS bit 7) and is cleared by
+   CONTROL bit 7 through the existing handshake.
+
+Because the line's tolerance test uses the chord midpoint, a straight segment
+that the first ECO splits to the depth limit does not set the flag. The cost is
+stated here: in the B stepping an exactly straight segment takes 511 tests and
+leaves as 256 lines, and the workload grows from 20,293 to 56,581 tests.
+A 45-degree collinear cubic tick of about 7 px with a half-width of 2 px still
+sets the flag in the model, because its pieces at the depth limit are about 7
+LSB long and its midpoint normal is several degrees off. This stays open for
+the B stepping.

@@ -132,6 +132,23 @@ proc column_height {macros} {
     return $y
 }
 
+# Stack a column of macros that each face a channel of their own below them, for macros whose pins carry a whole
+# word in every cycle. Returns the soft blockages that cover the channels.
+proc place_column_apart {macros x y} {
+    global row shared_channel core_x0 core_y0
+    set channels {}
+    foreach inst $macros {
+        set height [expr {[[$inst getMaster] getHeight] / 1000.0}]
+        set width [expr {[[$inst getMaster] getWidth] / 1000.0}]
+        lappend channels [list $x $y [expr {$x + $width}] [expr {$y + $shared_channel}]]
+        set y [expr {$y + $shared_channel}]
+        place_macro -macro_name [$inst getName] -location [list [expr {$core_x0 + $x}] [expr {$core_y0 + $y}]] \
+            -orientation R0 -exact
+        set y [expr {ceil(($y + $height) / $row - 1e-6) * $row}]
+    }
+    return $channels
+}
+
 # Place the intake column behind a 60 um strip of rows for the intake port registers on the west edge
 set port_strip 60.0
 set intake_x [expr {ceil(($port_strip + 10.0) / $site) * $site}]
@@ -144,11 +161,14 @@ set output_x [expr {floor(($core_width - $port_strip - 10.0 - $output_width) / $
 set output_y [expr {round(($core_height - [column_height $output_macros]) / 2 / $row) * $row}]
 lappend channels {*}[place_column $output_macros $output_x $output_y]
 
-# Place the stack column at the centre, for the fit loop to ring it
+# Place the stack column at the centre, for the fit loop to ring it. All four macros are read or written as one word
+# in every cycle, so two of them facing one channel overflowed its mouths (run g1): each faces its own.
 set stack_width [expr {[[[lindex $stack_macros 0] getMaster] getWidth] / 1000.0}]
+set stack_macro_height [expr {[[[lindex $stack_macros 0] getMaster] getHeight] / 1000.0}]
+set stack_height [expr {[llength $stack_macros] * (ceil(($stack_macro_height + $shared_channel) / $row) * $row)}]
 set stack_x [expr {round(($core_width - $stack_width) / 2 / $site) * $site}]
-set stack_y [expr {round(($core_height - [column_height $stack_macros]) / 2 / $row) * $row}]
-lappend channels {*}[place_column $stack_macros $stack_x $stack_y]
+set stack_y [expr {round(($core_height - $stack_height) / 2 / $row) * $row}]
+lappend channels {*}[place_column_apart $stack_macros $stack_x $stack_y]
 
 # Fix the macros and report where they stand
 foreach inst [concat $intake_macros $output_macros $stack_macros] {

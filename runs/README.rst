@@ -49,3 +49,13 @@ row stands beside this table.
      - not run
      - 110,000 (with ties and buffers)
      - 2.15 (scan, repaired)
+   * - g1
+     - as s2
+     - global route of p1
+     - +0.046
+     - 0
+     - not run
+     - 664 tracks
+     - not run
+     - as p1
+     - as p1
