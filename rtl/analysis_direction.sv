@@ -1,46 +1,41 @@
-// End directions of a piece
+// Scaled direction
 
 module analysis_direction (
-  input  logic [39:0] point0,
-  input  logic [39:0] point1,
-  input  logic [39:0] point2,
-  input  logic [39:0] point3,
-  output logic [41:0] start_direction,
-  output logic [41:0] end_direction
+  input  logic [41:0] difference,
+  output logic [31:0] direction
 );
 
-  logic [41:0] d10;
-  logic [41:0] d20;
-  logic [41:0] d30;
-  logic [41:0] d32;
-  logic [41:0] d31;
+  logic signed [20:0] dx;
+  logic signed [20:0] dy;
+  logic [19:0]        magnitude_x;
+  logic [19:0]        magnitude_y;
+  logic [19:0]        either;
+  logic [4:0]         length;
+  logic [4:0]         shift;
+  logic [33:0]        wide_x;
+  logic [33:0]        wide_y;
 
-  // Difference of two points, {y, x}
-  function automatic logic [41:0] minus(input logic [39:0] to, input logic [39:0] from);
-    logic signed [20:0] dx;
-    logic signed [20:0] dy;
-    dx = 21'(signed'(to[19:0])) - 21'(signed'(from[19:0]));
-    dy = 21'(signed'(to[39:20])) - 21'(signed'(from[39:20]));
-    minus = {dy, dx};
-  endfunction
+  // Take magnitudes and signs of the difference {dy, dx}
+  assign dx = difference[20:0];
+  assign dy = difference[41:21];
+  assign magnitude_x = dx[20] ? 20'(-dx) : dx[19:0];
+  assign magnitude_y = dy[20] ? 20'(-dy) : dy[19:0];
+  assign either = magnitude_x | magnitude_y;
 
-  // Both components below 1/16 px give no direction
-  function automatic logic too_short(input logic [41:0] d);
-    logic signed [20:0] dx;
-    logic signed [20:0] dy;
-    dx = d[20:0];
-    dy = d[41:21];
-    too_short = (dx > -21'sd16) & (dx < 21'sd16) & (dy > -21'sd16) & (dy < 21'sd16);
-  endfunction
+  // Scale so that the larger magnitude has exactly 15 bits, truncating
+  always_comb begin
+    length = 5'd0;
+    for (int i = 0; i < 20; i++) begin
+      if (either[i])
+        length = 5'(i + 1);
+    end
+  end
 
-  assign d10 = minus(point1, point0);
-  assign d20 = minus(point2, point0);
-  assign d30 = minus(point3, point0);
-  assign d32 = minus(point3, point2);
-  assign d31 = minus(point3, point1);
+  // Shift {m, 14 zeros} right by length - 1, which scales up short lengths too
+  assign shift = length == 5'd0 ? 5'd0 : length - 5'd1;
+  assign wide_x = {magnitude_x, 14'd0} >> shift;
+  assign wide_y = {magnitude_y, 14'd0} >> shift;
 
-  // Fall back to the next control point when a difference is too short
-  assign start_direction = ~too_short(d10) ? d10 : ~too_short(d20) ? d20 : d30;
-  assign end_direction = ~too_short(d32) ? d32 : ~too_short(d31) ? d31 : d30;
+  assign direction = {dy[20], dx[20], wide_y[14:0], wide_x[14:0]};
 
 endmodule

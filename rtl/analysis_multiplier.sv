@@ -8,9 +8,12 @@ module analysis_multiplier #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
-  input  logic                       issue,
+  input  logic                       load_a,
+  input  logic                       load_b,
   input  logic [A_WIDTH-1:0]         a,
   input  logic [B_WIDTH-1:0]         b,
+  output logic [A_WIDTH-1:0]         a_held,
+  output logic [B_WIDTH-1:0]         b_held,
   output logic [A_WIDTH+B_WIDTH-1:0] product
 );
 
@@ -18,19 +21,30 @@ module analysis_multiplier #(
   logic [B_WIDTH-1:0]         b_q;
   logic                       issued;
   logic [A_WIDTH+B_WIDTH-1:0] product_d;
-  logic                       operand_clk;
+  logic                       a_clk;
+  logic                       b_clk;
   logic                       product_clk;
 
-  // Capture the operands
-  clock_gate u_operand_gate (
+  // Capture each operand on its own enable, so that one can be held
+  clock_gate u_a_gate (
     .clk        (clk),
-    .enable     (issue),
+    .enable     (load_a),
     .test_enable(scan_en),
-    .gclk       (operand_clk)
+    .gclk       (a_clk)
   );
 
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge a_clk) begin
     a_q <= a;
+  end
+
+  clock_gate u_b_gate (
+    .clk        (clk),
+    .enable     (load_b),
+    .test_enable(scan_en),
+    .gclk       (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
     b_q <= b;
   end
 
@@ -38,10 +52,13 @@ module analysis_multiplier #(
     if (!rst_n)
       issued <= 1'b0;
     else
-      issued <= issue;
+      issued <= load_a | load_b;
   end
 
-  // Multiply in the next cycle, and hold the product until the next one
+  assign a_held = a_q;
+  assign b_held = b_q;
+
+  // Multiply in the next cycle
   if (SIGNED) begin : g_signed
     assign product_d = signed'(a_q) * signed'(b_q);
   end else begin : g_unsigned

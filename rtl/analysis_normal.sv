@@ -6,423 +6,253 @@ module analysis_normal (
   input  logic        scan_en,
 
   input  logic        push,
-  input  logic [41:0] start_direction,
-  input  logic [41:0] end_direction,
+  input  logic [3:0]  push_target,
+  input  logic [31:0] push_direction,
   output logic        room,
 
   output logic        normal_valid,
-  output logic        normal_end,
+  output logic [3:0]  normal_target,
   output logic [31:0] normal,
   output logic        busy
 );
 
-  // A direction enters only on even cycles and takes 18 steps. Each multiplier
-  // serves two steps of opposite parity, so two directions never want it in the
-  // same cycle. Each register is read within two steps of its write, so a value
-  // that lives longer is copied along.
-  localparam int STEPS = 18;
+  // Two directions start in every frame of five cycles, one at cycle 0 (slot A)
+  // and one at cycle 2 (slot B). The squarer, the x multiplier and the scale
+  // multiplier each serve every cycle of the frame at most once, so the fixed
+  // schedule below never asks a unit for two products at once. Slot A forms its
+  // Newton product on the x multiplier and slot B on the scale multiplier.
+  // A direction is {sign y, sign x, |vy|, |vx|}, scaled so that the larger
+  // magnitude has exactly 15 bits, or zero for no direction. Below, k counts
+  // the cycles since a direction started.
+  localparam int LAST = 12;
+  localparam int DEPTH = 8;
 
-  logic [1:0]         pairs;
-  logic               write_ptr;
-  logic               read_ptr;
-  logic               half;
-  logic [83:0]        pair_0;
-  logic [83:0]        pair_1;
-  logic [83:0]        head;
-  logic [41:0]        direction;
-  logic               enter;
-  logic               phase;
-  logic [STEPS-1:1]   step;
+  logic [35:0]        entry [DEPTH];
+  logic [3:0]         write_ptr;
+  logic [3:0]         start_ptr;
+  logic [3:0]         read_ptr;
+  logic [3:0]         port_ptr;
+  logic [3:0]         used;
+  logic [35:0]        port;
+  logic [2:0]         frame;
+  logic               start_slot;
+  logic               start;
+  logic [LAST:1]      started;
+  logic               slot_a;
+  logic               pop;
 
-  logic [19:0]        magnitude_x_d;
-  logic [19:0]        magnitude_y_d;
-  logic [19:0]        magnitude_x;
-  logic [19:0]        magnitude_y;
-  logic               sign_x;
-  logic               sign_y;
-  logic               end_1;
-  logic [19:0]        big;
-  logic [4:0]         length;
-  logic [14:0]        vx_d;
-  logic [14:0]        vy_d;
-
-  // Direction state: {end, zero, sign y, sign x, vy, vx}
-  logic [33:0]        carry_2;
-  logic [33:0]        carry_3;
-  logic [33:0]        carry_5;
-  logic [33:0]        carry_7;
-  logic [33:0]        carry_9;
-  logic [33:0]        carry_11;
-  logic [33:0]        carry_13;
-  logic [33:0]        carry_15;
-
-  logic               issue_square;
+  logic               square_load;
   logic [14:0]        square_in;
+  logic [14:0]        square_in_d;
   logic [29:0]        square;
-  logic [29:0]        square_x;
-  logic [30:0]        x_5;
-  logic [30:0]        x_7;
-  logic [30:0]        x_9;
-  logic               e31;
-  logic               e30;
-  logic [5:0]         m;
+  logic [14:0]        other;
+  logic [29:0]        square_kept;
+  logic [30:0]        length_square;
+  logic               length_31;
+  logic               length_30;
+  logic [5:0]         mantissa;
   logic [16:0]        seed;
-  logic [16:0]        r0_6;
-  logic [16:0]        r0_8;
-  logic [16:0]        r0_10;
-
-  logic               issue_root;
+  logic [16:0]        root;
+  logic [21:0]        root_square;
+  logic [14:0]        high_half;
   logic [16:0]        root_a;
-  logic [17:0]        root_b;
-  logic [34:0]        root_product;
-  logic [21:0]        a_9;
-  logic               issue_x;
-  logic [15:0]        x_part;
+  logic [16:0]        root_a_late;
+  logic [16:0]        root_b;
+
+  logic               x_load_a;
+  logic               x_load_b;
+  logic [15:0]        x_in_a;
+  logic [21:0]        x_in_b;
   logic [37:0]        x_product;
-  logic [21:0]        low_11;
-  logic [37:0]        y_sum;
-  logic [17:0]        h;
-  logic [17:0]        r1_d;
-  logic [17:0]        r1_14;
-  logic               issue_normal;
-  logic [14:0]        normal_in;
-  logic [32:0]        normal_product;
-  logic [32:0]        rounded;
-  logic [15:0]        scaled;
-  logic [15:0]        ny_16;
-  logic [15:0]        nx;
+  logic [21:0]        low_kept;
+  logic [27:0]        middle;
+  logic [9:0]         correction;
+  logic [8:0]         correction_magnitude;
+  logic [9:0]         correction_kept;
+  logic               negative_a;
+  logic               negative_b;
 
-  logic               pair_0_clk;
-  logic               pair_1_clk;
-  logic               carry_1_clk;
-  logic               carry_2_clk;
-  logic               carry_3_clk;
-  logic               carry_5_clk;
-  logic               carry_7_clk;
-  logic               carry_9_clk;
-  logic               carry_11_clk;
-  logic               carry_13_clk;
-  logic               carry_15_clk;
-  logic               square_clk;
-  logic               x_5_clk;
-  logic               x_7_clk;
-  logic               x_9_clk;
-  logic               r0_6_clk;
-  logic               r0_8_clk;
-  logic               r0_10_clk;
-  logic               a_9_clk;
-  logic               low_11_clk;
-  logic               r1_14_clk;
-  logic               ny_16_clk;
+  logic               scale_load_a;
+  logic               scale_load_b;
+  logic [14:0]        scale_in_a;
+  logic [16:0]        scale_in_b;
+  logic [31:0]        scale_product;
+  logic [16:0]        refined_a;
+  logic [16:0]        refined_b;
+  logic [16:0]        refined_kept;
+  logic [14:0]        other_late;
+  logic [6:0]         info_a;
+  logic [6:0]         info_b;
+  logic [6:0]         info;
+  logic [15:0]        rounded;
+  logic [15:0]        normal_y_kept;
+  logic [15:0]        normal_x;
 
-  // Queue the direction pairs of up to two pieces
-  assign room = pairs != 2'd2;
-  assign head = read_ptr ? pair_1 : pair_0;
-  assign direction = half ? head[83:42] : head[41:0];
-  assign enter = (pairs != 2'd0) & ~phase;
-  assign busy = (pairs != 2'd0) | (|step);
+  logic               entry_clk [DEPTH];
+  logic               square_in_clk;
+  logic               other_clk;
+  logic               square_kept_clk;
+  logic               high_half_clk;
+  logic               root_a_clk;
+  logic               root_a_late_clk;
+  logic               root_b_clk;
+  logic               low_kept_clk;
+  logic               correction_kept_clk;
+  logic               refined_kept_clk;
+  logic               negative_b_clk;
+  logic               other_late_clk;
+  logic               info_a_clk;
+  logic               info_b_clk;
+  logic               normal_y_clk;
+
+  // Queue the directions. Each stays until its scale products are issued.
+  assign used = write_ptr - read_ptr;
+  // Leave a place for the direction that the split is scaling
+  assign room = used < 4'(DEPTH - 1) | (used == 4'(DEPTH - 1)) & ~push;
+  assign start_slot = (frame == 3'd0) | (frame == 3'd2);
+  assign start = start_slot & (write_ptr != start_ptr);
+  assign pop = started[9];
+  assign busy = (write_ptr != read_ptr) | (|started);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pairs <= 2'd0;
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
-      half <= 1'b0;
-      phase <= 1'b0;
-      step <= '0;
+      write_ptr <= 4'd0;
+      start_ptr <= 4'd0;
+      read_ptr <= 4'd0;
+      frame <= 3'd0;
+      started <= '0;
     end else begin
-      phase <= ~phase;
-      pairs <= pairs + 2'(push) - 2'(enter & half);
       if (push)
-        write_ptr <= ~write_ptr;
-      if (enter & half)
-        read_ptr <= ~read_ptr;
-      if (enter)
-        half <= ~half;
-      step <= {step[STEPS-2:1], enter};
+        write_ptr <= write_ptr + 4'd1;
+      if (start)
+        start_ptr <= start_ptr + 4'd1;
+      if (pop)
+        read_ptr <= read_ptr + 4'd1;
+      frame <= frame == 3'd4 ? 3'd0 : frame + 3'd1;
+      started <= {started[LAST-1:1], start};
     end
   end
 
-  clock_gate u_pair_0_gate (
-    .clk        (clk),
-    .enable     (push & ~write_ptr),
-    .test_enable(scan_en),
-    .gclk       (pair_0_clk)
-  );
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic [35:0] entry_q;
 
-  always_ff @(posedge pair_0_clk) begin
-    pair_0 <= {end_direction, start_direction};
-  end
+    clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (push & (write_ptr[2:0] == 3'(k))),
+      .test_enable(scan_en),
+      .gclk       (entry_clk[k])
+    );
 
-  clock_gate u_pair_1_gate (
-    .clk        (clk),
-    .enable     (push & write_ptr),
-    .test_enable(scan_en),
-    .gclk       (pair_1_clk)
-  );
-
-  always_ff @(posedge pair_1_clk) begin
-    pair_1 <= {end_direction, start_direction};
-  end
-
-  // Take magnitudes and signs
-  assign magnitude_x_d = direction[20] ? 20'(-direction[20:0]) : direction[19:0];
-  assign magnitude_y_d = direction[41] ? 20'(-direction[41:21]) : direction[40:21];
-
-  clock_gate u_carry_1_gate (
-    .clk        (clk),
-    .enable     (enter),
-    .test_enable(scan_en),
-    .gclk       (carry_1_clk)
-  );
-
-  always_ff @(posedge carry_1_clk) begin
-    magnitude_x <= magnitude_x_d;
-    magnitude_y <= magnitude_y_d;
-    sign_x <= direction[20];
-    sign_y <= direction[41];
-    end_1 <= half;
-  end
-
-  // Scale the larger component to exactly 15 bits, truncating the magnitudes
-  assign big = magnitude_x > magnitude_y ? magnitude_x : magnitude_y;
-
-  always_comb begin
-    length = 5'd0;
-    for (int i = 0; i < 20; i++) begin
-      if (big[i])
-        length = 5'(i + 1);
+    always_ff @(posedge entry_clk[k]) begin
+      entry_q <= {push_target, push_direction};
     end
+
+    assign entry[k] = entry_q;
   end
 
-  assign vx_d = length > 5'd15 ? 15'(magnitude_x >> (length - 5'd15)) : 15'(magnitude_x << (5'd15 - length));
-  assign vy_d = length > 5'd15 ? 15'(magnitude_y >> (length - 5'd15)) : 15'(magnitude_y << (5'd15 - length));
+  // Read a new direction at the start of a slot, and the oldest one nine cycles on
+  assign port_ptr = start_slot ? start_ptr : read_ptr;
+  assign port = entry[port_ptr[2:0]];
+  assign slot_a = frame == 3'd0;
 
-  clock_gate u_carry_2_gate (
+  // Square both magnitudes: vx^2 at k = 0, vy^2 at k = 1
+  assign square_load = start | started[1];
+  assign square_in_d = start ? port[14:0] : other;
+
+  clock_gate u_square_in_gate (
     .clk        (clk),
-    .enable     (step[1]),
+    .enable     (square_load),
     .test_enable(scan_en),
-    .gclk       (carry_2_clk)
+    .gclk       (square_in_clk)
   );
 
-  always_ff @(posedge carry_2_clk) begin
-    carry_2 <= {end_1, length == 5'd0, sign_y, sign_x, vy_d, vx_d};
+  always_ff @(posedge square_in_clk) begin
+    square_in <= square_in_d;
   end
 
-  // Carry the direction state along
-  clock_gate u_carry_3_gate (
+  clock_gate u_other_gate (
     .clk        (clk),
-    .enable     (step[3]),
+    .enable     (start),
     .test_enable(scan_en),
-    .gclk       (carry_3_clk)
+    .gclk       (other_clk)
   );
 
-  always_ff @(posedge carry_3_clk) begin
-    carry_3 <= carry_2;
+  always_ff @(posedge other_clk) begin
+    other <= port[29:15];
   end
 
-  clock_gate u_carry_5_gate (
+  always_ff @(posedge clk) begin
+    square <= square_in * square_in;
+  end
+
+  clock_gate u_square_kept_gate (
     .clk        (clk),
-    .enable     (step[5]),
+    .enable     (started[2]),
     .test_enable(scan_en),
-    .gclk       (carry_5_clk)
+    .gclk       (square_kept_clk)
   );
 
-  always_ff @(posedge carry_5_clk) begin
-    carry_5 <= carry_3;
+  always_ff @(posedge square_kept_clk) begin
+    square_kept <= square;
   end
 
-  clock_gate u_carry_7_gate (
-    .clk        (clk),
-    .enable     (step[7]),
-    .test_enable(scan_en),
-    .gclk       (carry_7_clk)
-  );
-
-  always_ff @(posedge carry_7_clk) begin
-    carry_7 <= carry_5;
-  end
-
-  clock_gate u_carry_9_gate (
-    .clk        (clk),
-    .enable     (step[9]),
-    .test_enable(scan_en),
-    .gclk       (carry_9_clk)
-  );
-
-  always_ff @(posedge carry_9_clk) begin
-    carry_9 <= carry_7;
-  end
-
-  clock_gate u_carry_11_gate (
-    .clk        (clk),
-    .enable     (step[11]),
-    .test_enable(scan_en),
-    .gclk       (carry_11_clk)
-  );
-
-  always_ff @(posedge carry_11_clk) begin
-    carry_11 <= carry_9;
-  end
-
-  clock_gate u_carry_13_gate (
-    .clk        (clk),
-    .enable     (step[13]),
-    .test_enable(scan_en),
-    .gclk       (carry_13_clk)
-  );
-
-  always_ff @(posedge carry_13_clk) begin
-    carry_13 <= carry_11;
-  end
-
-  clock_gate u_carry_15_gate (
-    .clk        (clk),
-    .enable     (step[15]),
-    .test_enable(scan_en),
-    .gclk       (carry_15_clk)
-  );
-
-  always_ff @(posedge carry_15_clk) begin
-    carry_15 <= carry_13;
-  end
-
-  // Square both components: x = vx^2 + vy^2
-  assign issue_square = step[2] | step[3];
-  assign square_in = step[2] ? carry_2[14:0] : carry_2[29:15];
-
-  analysis_multiplier #(
-    .A_WIDTH(15),
-    .B_WIDTH(15)
-  ) u_square (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .scan_en(scan_en),
-    .issue  (issue_square),
-    .a      (square_in),
-    .b      (square_in),
-    .product(square)
-  );
-
-  clock_gate u_square_gate (
-    .clk        (clk),
-    .enable     (step[4]),
-    .test_enable(scan_en),
-    .gclk       (square_clk)
-  );
-
-  always_ff @(posedge square_clk) begin
-    square_x <= square;
-  end
-
-  clock_gate u_x_5_gate (
-    .clk        (clk),
-    .enable     (step[5]),
-    .test_enable(scan_en),
-    .gclk       (x_5_clk)
-  );
-
-  always_ff @(posedge x_5_clk) begin
-    x_5 <= 31'(square_x) + 31'(square);
-  end
-
-  // Look up the seed r0 near 2^31/sqrt(x), halved when x has 31 bits
-  assign e31 = x_5[30];
-  assign e30 = ~x_5[30] & x_5[29];
-  assign m = e31 ? x_5[29:24] : e30 ? x_5[28:23] : x_5[27:22];
+  // Look up the seed and its square from x = vx^2 + vy^2 at k = 3
+  assign length_square = 31'(square_kept) + 31'(square);
+  assign length_31 = length_square[30];
+  assign length_30 = ~length_square[30] & length_square[29];
+  assign mantissa = length_31 ? length_square[29:24] : length_30 ? length_square[28:23] : length_square[27:22];
 
   analysis_normal_seed u_seed (
-    .index({~e30, m}),
+    .index({~length_30, mantissa}),
     .seed (seed)
   );
 
-  clock_gate u_r0_6_gate (
-    .clk        (clk),
-    .enable     (step[6]),
-    .test_enable(scan_en),
-    .gclk       (r0_6_clk)
+  analysis_normal_square u_square (
+    .index({length_31, length_30, mantissa}),
+    .square(root_square)
   );
 
-  always_ff @(posedge r0_6_clk) begin
-    r0_6 <= e31 ? seed >> 1 : seed;
+  assign root = length_31 ? seed >> 1 : seed;
+
+  clock_gate u_high_half_gate (
+    .clk        (clk),
+    .enable     (started[3]),
+    .test_enable(scan_en),
+    .gclk       (high_half_clk)
+  );
+
+  always_ff @(posedge high_half_clk) begin
+    high_half <= length_square[30:16];
   end
 
-  clock_gate u_x_7_gate (
+  clock_gate u_root_a_gate (
     .clk        (clk),
-    .enable     (step[7]),
+    .enable     (started[3] & (frame == 3'd3)),
     .test_enable(scan_en),
-    .gclk       (x_7_clk)
+    .gclk       (root_a_clk)
   );
 
-  always_ff @(posedge x_7_clk) begin
-    x_7 <= x_5;
+  always_ff @(posedge root_a_clk) begin
+    root_a <= root;
   end
 
-  clock_gate u_r0_8_gate (
+  clock_gate u_root_b_gate (
     .clk        (clk),
-    .enable     (step[8]),
+    .enable     (started[3] & (frame == 3'd0)),
     .test_enable(scan_en),
-    .gclk       (r0_8_clk)
+    .gclk       (root_b_clk)
   );
 
-  always_ff @(posedge r0_8_clk) begin
-    r0_8 <= r0_6;
+  always_ff @(posedge root_b_clk) begin
+    root_b <= root;
   end
 
-  // Square the seed, then r1 = r0 (3 - x r0^2) / 2 in two multiplies of x
-  assign issue_root = step[7] | step[12];
-  assign root_a = step[7] ? r0_6 : r0_10;
-  assign root_b = step[7] ? 18'(r0_6) : h;
-
-  analysis_multiplier #(
-    .A_WIDTH(17),
-    .B_WIDTH(18)
-  ) u_root (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .scan_en(scan_en),
-    .issue  (issue_root),
-    .a      (root_a),
-    .b      (root_b),
-    .product(root_product)
-  );
-
-  clock_gate u_a_9_gate (
-    .clk        (clk),
-    .enable     (step[9]),
-    .test_enable(scan_en),
-    .gclk       (a_9_clk)
-  );
-
-  always_ff @(posedge a_9_clk) begin
-    a_9 <= root_product[33:12];
-  end
-
-  clock_gate u_x_9_gate (
-    .clk        (clk),
-    .enable     (step[9]),
-    .test_enable(scan_en),
-    .gclk       (x_9_clk)
-  );
-
-  always_ff @(posedge x_9_clk) begin
-    x_9 <= x_7;
-  end
-
-  clock_gate u_r0_10_gate (
-    .clk        (clk),
-    .enable     (step[10]),
-    .test_enable(scan_en),
-    .gclk       (r0_10_clk)
-  );
-
-  always_ff @(posedge r0_10_clk) begin
-    r0_10 <= r0_8;
-  end
-
-  // Multiply x by a = r0^2 >> 12 in two halves: y = (x a) >> 34
-  assign issue_x = step[9] | step[10];
-  assign x_part = step[9] ? x_7[15:0] : 16'(x_9[30:16]);
+  // Multiply x by the seed square in two halves at k = 3 and 4, modulo 2^44,
+  // then slot A's seed by its correction at k = 7
+  assign x_load_a = started[3] | started[4] | (started[7] & (frame == 3'd2));
+  assign x_load_b = started[3] | (started[7] & (frame == 3'd2));
+  assign x_in_a = started[3] ? length_square[15:0] : started[4] ? 16'(high_half) : 16'(correction_kept[9] ? 9'(-correction_kept) : correction_kept[8:0]);
+  assign x_in_b = started[3] ? root_square : 22'(root_a);
 
   analysis_multiplier #(
     .A_WIDTH(16),
@@ -431,74 +261,165 @@ module analysis_normal (
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
-    .issue  (issue_x),
-    .a      (x_part),
-    .b      (step[9] ? root_product[33:12] : a_9),
+    .load_a (x_load_a),
+    .load_b (x_load_b),
+    .a      (x_in_a),
+    .b      (x_in_b),
+    .a_held (),
+    .b_held (),
     .product(x_product)
   );
 
-  clock_gate u_low_11_gate (
+  clock_gate u_low_kept_gate (
     .clk        (clk),
-    .enable     (step[11]),
+    .enable     (started[5]),
     .test_enable(scan_en),
-    .gclk       (low_11_clk)
+    .gclk       (low_kept_clk)
   );
 
-  always_ff @(posedge low_11_clk) begin
-    low_11 <= x_product[37:16];
+  always_ff @(posedge low_kept_clk) begin
+    low_kept <= x_product[37:16];
   end
 
-  assign y_sum = x_product + 38'(low_11);
-  assign h = 18'd196608 - 18'(y_sum[37:18]);
+  // Keep the correction 2^16 - y from the low 10 bits of y = (x a) >> 34 at k = 6.
+  // The model's y lies within 2^16 - 510 and 2^16 + 508, so they fix it.
+  assign middle = x_product[27:0] + 28'(low_kept);
+  assign correction = -middle[27:18];
+  assign correction_magnitude = correction[9] ? 9'(-correction) : correction[8:0];
 
-  // Scale the components by r1, rounding the magnitudes
-  assign r1_d = root_product[34:17];
-
-  clock_gate u_r1_14_gate (
+  clock_gate u_correction_kept_gate (
     .clk        (clk),
-    .enable     (step[14]),
+    .enable     (started[6] & (frame == 3'd1)),
     .test_enable(scan_en),
-    .gclk       (r1_14_clk)
+    .gclk       (correction_kept_clk)
   );
 
-  always_ff @(posedge r1_14_clk) begin
-    r1_14 <= r1_d;
+  always_ff @(posedge correction_kept_clk) begin
+    correction_kept <= correction;
   end
 
-  assign issue_normal = step[14] | step[15];
-  assign normal_in = step[14] ? carry_13[14:0] : carry_13[29:15];
+  clock_gate u_root_a_late_gate (
+    .clk        (clk),
+    .enable     (started[7] & (frame == 3'd2)),
+    .test_enable(scan_en),
+    .gclk       (root_a_late_clk)
+  );
+
+  always_ff @(posedge root_a_late_clk) begin
+    root_a_late <= root_a;
+    negative_a <= correction_kept[9];
+  end
+
+  clock_gate u_negative_b_gate (
+    .clk        (clk),
+    .enable     (started[6] & (frame == 3'd3)),
+    .test_enable(scan_en),
+    .gclk       (negative_b_clk)
+  );
+
+  always_ff @(posedge negative_b_clk) begin
+    negative_b <= correction[9];
+  end
+
+  // Refine r1 = r0 + floor(r0 c / 2^17): slot A at k = 9 from the x multiplier,
+  // slot B at k = 8 from the scale multiplier
+  function automatic logic [16:0] refine(input logic [16:0] seed_value, input logic [25:0] step, input logic negative);
+    logic [8:0] whole;
+    logic       part;
+    whole = step[25:17];
+    part = step[16:0] != 17'd0;
+    refine = negative ? seed_value - 17'(whole) - 17'(part) : seed_value + 17'(whole);
+  endfunction
+
+  assign refined_a = refine(root_a_late, x_product[25:0], negative_a);
+  assign refined_b = refine(root_b, scale_product[25:0], negative_b);
+
+  clock_gate u_refined_kept_gate (
+    .clk        (clk),
+    .enable     (started[8] & (frame == 3'd0)),
+    .test_enable(scan_en),
+    .gclk       (refined_kept_clk)
+  );
+
+  always_ff @(posedge refined_kept_clk) begin
+    refined_kept <= refined_b;
+  end
+
+  // Issue slot B's correction product at k = 6, then vx r1 and vy r1 at k = 9 and 10
+  assign scale_load_a = (started[6] & (frame == 3'd3)) | started[9] | started[10];
+  assign scale_load_b = (started[6] & (frame == 3'd3)) | started[9];
+  assign scale_in_a = started[9] ? port[14:0] : started[10] ? other_late : 15'(correction_magnitude);
+  assign scale_in_b = started[9] ? (frame == 3'd4 ? refined_a : refined_kept) : root_b;
 
   analysis_multiplier #(
     .A_WIDTH(15),
-    .B_WIDTH(18)
+    .B_WIDTH(17)
   ) u_scale (
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
-    .issue  (issue_normal),
-    .a      (normal_in),
-    .b      (step[14] ? r1_d : r1_14),
-    .product(normal_product)
+    .load_a (scale_load_a),
+    .load_b (scale_load_b),
+    .a      (scale_in_a),
+    .b      (scale_in_b),
+    .a_held (),
+    .b_held (),
+    .product(scale_product)
   );
 
-  assign rounded = normal_product + 33'd65536;
-  assign scaled = 16'(rounded[32:17]);
-
-  clock_gate u_ny_16_gate (
+  clock_gate u_other_late_gate (
     .clk        (clk),
-    .enable     (step[16]),
+    .enable     (pop),
     .test_enable(scan_en),
-    .gclk       (ny_16_clk)
+    .gclk       (other_late_clk)
   );
 
-  always_ff @(posedge ny_16_clk) begin
-    ny_16 <= carry_15[30] ? 16'(-scaled) : scaled;
+  always_ff @(posedge other_late_clk) begin
+    other_late <= port[29:15];
   end
 
-  // Turn left: n = (-vy, vx)/|v|, and (0, 1) for no direction
-  assign nx = carry_15[31] ? scaled : 16'(-scaled);
-  assign normal_valid = step[17];
-  assign normal_end = carry_15[33];
-  assign normal = carry_15[32] ? {16'd16384, 16'd0} : {ny_16, nx};
+  // Keep the target, the signs and the zero flag of each slot until its result
+  clock_gate u_info_a_gate (
+    .clk        (clk),
+    .enable     (pop & (frame == 3'd4)),
+    .test_enable(scan_en),
+    .gclk       (info_a_clk)
+  );
+
+  always_ff @(posedge info_a_clk) begin
+    info_a <= {port[35:30], port[29:0] == 30'd0};
+  end
+
+  clock_gate u_info_b_gate (
+    .clk        (clk),
+    .enable     (pop & (frame == 3'd1)),
+    .test_enable(scan_en),
+    .gclk       (info_b_clk)
+  );
+
+  always_ff @(posedge info_b_clk) begin
+    info_b <= {port[35:30], port[29:0] == 30'd0};
+  end
+
+  assign info = frame == 3'd2 ? info_a : info_b;
+
+  // Round the magnitudes to 14 fraction bits and turn left: n = (-vy, vx)/|v|
+  assign rounded = 16'((17'(scale_product[31:16]) + 17'd1) >> 1);
+
+  clock_gate u_normal_y_gate (
+    .clk        (clk),
+    .enable     (started[11]),
+    .test_enable(scan_en),
+    .gclk       (normal_y_clk)
+  );
+
+  always_ff @(posedge normal_y_clk) begin
+    normal_y_kept <= (frame == 3'd1 ? info_a[1] : info_b[1]) ? -rounded : rounded;
+  end
+
+  assign normal_x = info[2] ? rounded : -rounded;
+  assign normal_valid = started[LAST];
+  assign normal_target = info[6:3];
+  assign normal = info[0] ? {16'd16384, 16'd0} : {normal_y_kept, normal_x};
 
 endmodule

@@ -12,10 +12,11 @@ module analysis_piece_queue (
   input  logic [4:0]   alloc_tag,
   input  logic         alloc_last,
   output logic [3:0]   free,
+  output logic [2:0]   write_index,
   output logic         empty,
 
   input  logic         normal_valid,
-  input  logic         normal_end,
+  input  logic [3:0]   normal_target,
   input  logic [31:0]  normal,
 
   output logic         piece_valid,
@@ -27,22 +28,28 @@ module analysis_piece_queue (
   output logic         pushed_last
 );
 
-  // A piece takes its entry when it is split off, and enters the queue when
-  // its end normal arrives. Normals arrive in the order of the entries.
+  // A piece takes its entry when it is split off. Its normals arrive by entry
+  // and field, possibly before the piece itself, and it enters the queue once
+  // both are in, in the order of the entries.
   logic [197:0] body [8];
   logic [31:0]  start_normal [8];
   logic [31:0]  end_normal [8];
+  logic [7:0]   has_start;
+  logic [7:0]   has_end;
   logic [3:0]   write_ptr;
   logic [3:0]   done_ptr;
   logic [3:0]   read_ptr;
   logic         take;
+  logic         finish;
   logic [197:0] head;
   logic [197:0] finished;
 
   assign take = piece_take & piece_valid;
   assign free = 4'd8 - (write_ptr - read_ptr);
+  assign write_index = write_ptr[2:0];
   assign empty = write_ptr == read_ptr;
   assign piece_valid = done_ptr != read_ptr;
+  assign finish = (done_ptr != write_ptr) & has_start[done_ptr[2:0]] & has_end[done_ptr[2:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,7 +59,7 @@ module analysis_piece_queue (
     end else begin
       if (alloc)
         write_ptr <= write_ptr + 4'd1;
-      if (normal_valid & normal_end)
+      if (finish)
         done_ptr <= done_ptr + 4'd1;
       if (take)
         read_ptr <= read_ptr + 4'd1;
@@ -63,9 +70,14 @@ module analysis_piece_queue (
     logic [197:0] body_q;
     logic [31:0]  start_q;
     logic [31:0]  end_q;
+    logic         write_start;
+    logic         write_end;
     logic         body_clk;
     logic         start_clk;
     logic         end_clk;
+
+    assign write_start = normal_valid & (normal_target == {3'(k), 1'b0});
+    assign write_end = normal_valid & (normal_target == {3'(k), 1'b1});
 
     clock_gate u_body_gate (
       .clk        (clk),
@@ -80,7 +92,7 @@ module analysis_piece_queue (
 
     clock_gate u_start_gate (
       .clk        (clk),
-      .enable     (normal_valid & ~normal_end & (done_ptr[2:0] == 3'(k))),
+      .enable     (write_start),
       .test_enable(scan_en),
       .gclk       (start_clk)
     );
@@ -91,13 +103,24 @@ module analysis_piece_queue (
 
     clock_gate u_end_gate (
       .clk        (clk),
-      .enable     (normal_valid & normal_end & (done_ptr[2:0] == 3'(k))),
+      .enable     (write_end),
       .test_enable(scan_en),
       .gclk       (end_clk)
     );
 
     always_ff @(posedge end_clk) begin
       end_q <= normal;
+    end
+
+    // Mark each normal in, and clear both marks as the piece enters the queue
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        has_start[k] <= 1'b0;
+        has_end[k] <= 1'b0;
+      end else begin
+        has_start[k] <= write_start | (has_start[k] & ~(finish & (done_ptr[2:0] == 3'(k))));
+        has_end[k] <= write_end | (has_end[k] & ~(finish & (done_ptr[2:0] == 3'(k))));
+      end
     end
 
     assign body[k] = body_q;
@@ -118,7 +141,7 @@ module analysis_piece_queue (
       pushed_tag <= 5'd0;
       pushed_last <= 1'b0;
     end else begin
-      piece_pushed <= normal_valid & normal_end;
+      piece_pushed <= finish;
       pushed_tag <= finished[196:192];
       pushed_last <= finished[197];
     end

@@ -5,7 +5,7 @@ module analysis_split (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         head_valid,
+  input  logic         head_ready,
   input  logic [127:0] head_points,
   input  logic         head_cubic,
   input  logic         head_last,
@@ -14,387 +14,628 @@ module analysis_split (
   input  logic [4:0]   head_tag,
   input  logic [1:0]   head_count,
   input  logic [15:0]  head_t1,
+  input  logic         head_u_ready,
   input  logic [15:0]  head_u,
-  output logic         take,
+  output logic         pop,
 
   input  logic [3:0]   queue_free,
-  input  logic         room,
+  input  logic [2:0]   queue_write_ptr,
   output logic         emit,
   output logic [159:0] emit_curve,
   output logic [15:0]  emit_half_width,
   output logic [15:0]  emit_tolerance,
   output logic [4:0]   emit_tag,
   output logic         emit_last,
-  output logic [41:0]  start_direction,
-  output logic [41:0]  end_direction,
+
+  input  logic         direction_room,
+  output logic         direction_push,
+  output logic [3:0]   direction_target,
+  output logic [31:0]  direction,
   output logic         busy
 );
 
-  localparam logic [15:0] ONE_THIRD = 16'd21846;
+  // Kinds of job
+  localparam logic [1:0] QUADRATIC = 2'd0;
+  localparam logic [1:0] PLAIN = 2'd1;
+  localparam logic [1:0] ONE_ROOT = 2'd2;
+  localparam logic [1:0] TWO_ROOTS = 2'd3;
 
-  logic               active;
-  logic [3:0]         step;
-  logic               quad;
-  logic [1:0]         count;
-  logic [15:0]        t1;
-  logic [15:0]        u;
-  logic               last;
+  // Point selects: the kept end points, the head's P3, and six working points
+  localparam logic [2:0] P0 = 3'd0;
+  localparam logic [2:0] W1 = 3'd1;
+  localparam logic [2:0] W2 = 3'd2;
+  localparam logic [2:0] W3 = 3'd3;
+  localparam logic [2:0] W4 = 3'd4;
+  localparam logic [2:0] W5 = 3'd5;
+  localparam logic [2:0] W6 = 3'd6;
+  localparam logic [2:0] HEAD_P3 = 3'd7;
+  localparam logic [2:0] KEPT_P3 = 3'd0;
 
-  logic [31:0]        raw0;
-  logic [31:0]        raw1;
-  logic [31:0]        raw2;
-  logic [31:0]        raw3;
-  logic [39:0]        c0;
-  logic [39:0]        c1;
-  logic [39:0]        c2;
-  logic [39:0]        c3;
-  logic [39:0]        a;
-  logic [39:0]        b;
-  logic [39:0]        c;
-  logic [39:0]        d;
-  logic [39:0]        e;
-  logic [39:0]        f;
-  logic [39:0]        r;
+  // Piece views
+  localparam logic [2:0] VIEW_WHOLE = 3'd0;
+  localparam logic [2:0] VIEW_FIRST = 3'd1;
+  localparam logic [2:0] VIEW_REST = 3'd2;
+  localparam logic [2:0] VIEW_MIDDLE = 3'd3;
+  localparam logic [2:0] VIEW_LAST = 3'd4;
+  localparam logic [2:0] VIEW_QUADRATIC = 3'd5;
 
-  logic               two;
-  logic               hold;
-  logic               final_emit;
-  logic [2:0]         pieces;
-  logic [3:0]         free_after;
+  // Direction actions
+  localparam logic [1:0] NO_DIRECTION = 2'd0;
+  localparam logic [1:0] START = 2'd1;
+  localparam logic [1:0] END = 2'd2;
 
-  logic               issue;
-  logic               elevate;
-  logic [39:0]        first;
-  logic [39:0]        second;
-  logic [15:0]        t;
-  logic signed [20:0] step_x;
-  logic signed [20:0] step_y;
-  logic signed [21:0] difference_x;
-  logic signed [21:0] difference_y;
-  logic signed [19:0] result_x;
-  logic signed [19:0] result_y;
+  localparam logic [15:0] TWO_THIRDS = 16'd43692;
 
-  logic [39:0]        point0;
-  logic [39:0]        point1;
-  logic [39:0]        point2;
-  logic [39:0]        point3;
+  logic         active;
+  logic [1:0]   kind;
+  logic [3:0]   step;
+  logic [1:0]   candidate;
+  logic         tail;
+  logic         tail_last;
+  logic         tail_quadratic;
+  logic         late_end;
+  logic         late_start;
+  logic [2:0]   base_ptr;
+  logic         last;
+  logic [31:0]  start_point;
+  logic [31:0]  end_point;
+  logic [15:0]  half_width;
+  logic [15:0]  tolerance;
+  logic [4:0]   tag;
+  logic [15:0]  t;
+  logic [15:0]  u;
+  logic         use_u;
+  logic [15:0]  lane_t;
+  logic [39:0]  w [1:6];
 
-  logic               item_clk;
-  logic               a_clk;
-  logic               b_clk;
-  logic               c_clk;
-  logic               d_clk;
-  logic               e_clk;
-  logic               f_clk;
+  logic         lerp;
+  logic [2:0]   first_select;
+  logic [2:0]   second_select;
+  logic [2:0]   target_select;
+  logic         needs_u;
+  logic         second_split;
+  logic         main_places;
+  logic [2:0]   main_view;
+  logic [1:0]   main_action;
+  logic [1:0]   main_piece;
+  logic         primary_only;
+  logic         final_step;
+
+  logic         places;
+  logic [2:0]   view;
+  logic [1:0]   action;
+  logic [1:0]   piece;
+  logic         short;
+  logic         defer;
+  logic         take_direction;
+  logic         action_done;
+  logic         u_wait;
+  logic         step_free;
+  logic         advance;
+  logic         begin_job;
+  logic         finish;
+  logic         hand_over;
+  logic         tail_advance;
+  logic         tail_finish;
+  logic         room;
+  logic         accept;
+  logic [1:0]   head_kind;
+
+  logic         issue;
+  logic         issued;
+  logic [2:0]   issued_target;
+  logic [39:0]  first;
+  logic [39:0]  second;
+  logic [19:0]  result_x;
+  logic [19:0]  result_y;
+  logic [39:0]  p0;
+  logic [39:0]  p1;
+  logic [39:0]  p2;
+  logic [39:0]  p3;
+  logic [39:0]  to;
+  logic [39:0]  from;
+  logic signed [20:0] dx;
+  logic signed [20:0] dy;
+  logic         send;
+  logic [41:0]  sent_difference;
+  logic [3:0]   sent_target;
+
+  logic         kind_clk;
+  logic         job_clk;
+  logic         u_clk;
+  logic         issued_clk;
+  logic         sent_clk;
+  logic         w_clk [1:6];
 
   // Point in loop format: 8 fraction bits
   function automatic logic [39:0] widen(input logic [31:0] point);
     widen = {point[31:16], 4'd0, point[15:0], 4'd0};
   endfunction
 
-  // Track the steps
-  assign two = count == 2'd2;
-
+  // Schedule each kind of job, step by step. The head's P2 and P1 start in W1
+  // and W5. A quadratic hands its start direction and a cubic with two roots
+  // its last piece to the tail, so that the next job's first step runs beside it.
   always_comb begin
-    emit = 1'b0;
-    final_emit = 1'b0;
-    if (active) begin
-      if (quad) begin
-        emit = (step == 4'd3) & room;
-        final_emit = emit;
-      end else if (count == 2'd0) begin
-        emit = (step == 4'd0) & room;
-        final_emit = emit;
-      end else if (count == 2'd1) begin
-        emit = (step == 4'd8) | (step == 4'd9);
-        final_emit = step == 4'd9;
-      end else begin
-        emit = (step == 4'd8) | (step == 4'd14) | (step == 4'd15);
-        final_emit = step == 4'd15;
+    lerp = 1'b0;
+    first_select = W1;
+    second_select = W1;
+    target_select = W1;
+    needs_u = 1'b0;
+    second_split = 1'b0;
+    main_places = 1'b0;
+    main_view = VIEW_WHOLE;
+    main_action = NO_DIRECTION;
+    main_piece = 2'd0;
+    primary_only = 1'b0;
+    final_step = 1'b0;
+    case (kind)
+      QUADRATIC: begin
+        case (step)
+          4'd0: begin
+            lerp = 1'b1;
+            first_select = W1;
+            second_select = W5;
+            target_select = W2;
+          end
+          4'd1: begin
+            lerp = 1'b1;
+            first_select = P0;
+            second_select = W5;
+            target_select = W3;
+          end
+          4'd2: begin
+            main_view = VIEW_QUADRATIC;
+            main_action = END;
+            final_step = 1'b1;
+          end
+          default: begin
+          end
+        endcase
       end
+      PLAIN: begin
+        main_places = step == 4'd1;
+        main_action = step == 4'd1 ? START : step == 4'd2 ? END : NO_DIRECTION;
+        final_step = step == 4'd2;
+      end
+      default: begin
+        case (step)
+          4'd0: begin
+            lerp = 1'b1;
+            first_select = W1;
+            second_select = HEAD_P3;
+            target_select = W1;
+          end
+          4'd1: begin
+            lerp = 1'b1;
+            first_select = W5;
+            second_select = W1;
+            target_select = W2;
+          end
+          4'd2: begin
+            lerp = 1'b1;
+            first_select = P0;
+            second_select = W5;
+            target_select = W3;
+          end
+          4'd3: begin
+            lerp = 1'b1;
+            first_select = W2;
+            second_select = W1;
+            target_select = W4;
+          end
+          4'd4: begin
+            lerp = 1'b1;
+            first_select = W3;
+            second_select = W2;
+            target_select = W2;
+          end
+          4'd5: begin
+            lerp = kind == TWO_ROOTS;
+            needs_u = kind == TWO_ROOTS;
+            second_split = 1'b1;
+            first_select = W1;
+            second_select = KEPT_P3;
+            target_select = W6;
+          end
+          4'd6: begin
+            lerp = 1'b1;
+            first_select = W2;
+            second_select = W4;
+            target_select = W5;
+          end
+          4'd7: begin
+            lerp = kind == TWO_ROOTS;
+            second_split = 1'b1;
+            first_select = W4;
+            second_select = W1;
+            target_select = W1;
+          end
+          4'd8: begin
+            lerp = kind == TWO_ROOTS;
+            second_split = 1'b1;
+            first_select = W5;
+            second_select = W4;
+            target_select = W4;
+            main_places = 1'b1;
+            main_view = VIEW_FIRST;
+            main_action = START;
+          end
+          4'd9: begin
+            lerp = kind == TWO_ROOTS;
+            second_split = 1'b1;
+            first_select = W1;
+            second_select = W6;
+            target_select = W2;
+            main_view = VIEW_FIRST;
+            main_action = END;
+          end
+          4'd10: begin
+            lerp = kind == TWO_ROOTS;
+            second_split = 1'b1;
+            first_select = W4;
+            second_select = W1;
+            target_select = W1;
+            main_places = kind == ONE_ROOT;
+            main_view = kind == ONE_ROOT ? VIEW_REST : VIEW_LAST;
+            main_action = kind == ONE_ROOT ? START : END;
+            main_piece = kind == ONE_ROOT ? 2'd1 : 2'd2;
+            primary_only = kind == TWO_ROOTS;
+          end
+          4'd11: begin
+            main_view = kind == ONE_ROOT ? VIEW_REST : VIEW_MIDDLE;
+            main_action = kind == ONE_ROOT ? END : START;
+            main_piece = 2'd1;
+            primary_only = kind == TWO_ROOTS;
+            final_step = kind == ONE_ROOT;
+          end
+          4'd12: begin
+            lerp = 1'b1;
+            second_split = 1'b1;
+            first_select = W1;
+            second_select = W2;
+            target_select = W3;
+          end
+          4'd14: begin
+            main_places = 1'b1;
+            main_view = VIEW_MIDDLE;
+            main_action = END;
+            main_piece = 2'd1;
+            final_step = 1'b1;
+          end
+          default: begin
+          end
+        endcase
+      end
+    endcase
+  end
+
+  // The tail places the last piece, then the directions whose primary was short
+  always_comb begin
+    if (tail) begin
+      places = tail_last;
+      view = tail_quadratic ? VIEW_QUADRATIC : tail_last | late_end ? VIEW_LAST : VIEW_MIDDLE;
+      action = tail_last ? START : late_end ? END : START;
+      piece = tail_quadratic ? 2'd0 : tail_last | late_end ? 2'd2 : 2'd1;
+    end else begin
+      places = main_places;
+      view = main_view;
+      action = main_action;
+      piece = main_piece;
     end
   end
 
-  assign hold = active & ~final_emit & ((quad & (step == 4'd3)) | (~quad & (count == 2'd0)));
+  // Interpolate both coordinates on their own lanes, with one select for both
+  always_comb begin
+    case (first_select)
+      P0: first = widen(start_point);
+      W2: first = w[2];
+      W3: first = w[3];
+      W4: first = w[4];
+      W5: first = w[5];
+      default: first = w[1];
+    endcase
+    case (second_select)
+      HEAD_P3: second = widen(head_points[127:96]);
+      KEPT_P3: second = widen(end_point);
+      W2: second = w[2];
+      W4: second = w[4];
+      W5: second = w[5];
+      W6: second = w[6];
+      default: second = w[1];
+    endcase
+  end
 
-  // Take the next segment once its pieces fit in the queue
-  assign pieces = head_cubic ? 3'(head_count) + 3'd1 : 3'd1;
-  assign free_after = queue_free - 4'(emit);
-  assign take = head_valid & (~active | final_emit) & (free_after >= 4'(pieces));
-  assign busy = active;
+  assign issue = active & lerp & advance;
+  assign lane_t = use_u ? u : t;
+
+  analysis_lerp u_lane_x (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .issue  (issue),
+    .first  (first[19:0]),
+    .second (second[19:0]),
+    .t      (lane_t),
+    .result (result_x)
+  );
+
+  analysis_lerp u_lane_y (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .issue  (issue),
+    .first  (first[39:20]),
+    .second (second[39:20]),
+    .t      (lane_t),
+    .result (result_y)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      issued <= 1'b0;
+    else
+      issued <= issue;
+  end
+
+  clock_gate u_issued_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(scan_en),
+    .gclk       (issued_clk)
+  );
+
+  always_ff @(posedge issued_clk) begin
+    issued_target <= target_select;
+    use_u <= second_split;
+  end
+
+  // Write each result into its working point
+  for (genvar k = 1; k <= 6; k++) begin : g_work
+    logic        load;
+    logic [39:0] w_q;
+
+    assign load = accept & ((k == 1) | (k == 5));
+
+    clock_gate u_w_gate (
+      .clk        (clk),
+      .enable     (load | (issued & (issued_target == 3'(k)))),
+      .test_enable(scan_en),
+      .gclk       (w_clk[k])
+    );
+
+    always_ff @(posedge w_clk[k]) begin
+      if (load)
+        w_q <= widen(k == 1 ? head_points[95:64] : head_points[63:32]);
+      else
+        w_q <= {result_y, result_x};
+    end
+
+    assign w[k] = w_q;
+  end
+
+  // Present the current piece
+  always_comb begin
+    case (view)
+      VIEW_FIRST: begin
+        p0 = widen(start_point);
+        p1 = w[3];
+        p2 = w[2];
+        p3 = w[5];
+      end
+      VIEW_REST: begin
+        p0 = w[5];
+        p1 = w[4];
+        p2 = w[1];
+        p3 = widen(end_point);
+      end
+      VIEW_MIDDLE: begin
+        p0 = w[5];
+        p1 = w[4];
+        p2 = w[1];
+        p3 = w[3];
+      end
+      VIEW_LAST: begin
+        p0 = w[3];
+        p1 = w[2];
+        p2 = w[6];
+        p3 = widen(end_point);
+      end
+      VIEW_QUADRATIC: begin
+        p0 = widen(start_point);
+        p1 = w[3];
+        p2 = w[2];
+        p3 = widen(end_point);
+      end
+      default: begin
+        p0 = widen(start_point);
+        p1 = w[5];
+        p2 = w[1];
+        p3 = widen(end_point);
+      end
+    endcase
+  end
+
+  assign emit_curve = {p3[39:20], p3[19:0], p2[39:20], p2[19:0], p1[39:20], p1[19:0], p0[39:20], p0[19:0]};
+
+  // Take the start direction from P1, P2, then P3 less P0, and the end direction
+  // from P3 less P2, P1, then P0, moving on while both components are short
+  always_comb begin
+    if (action == START) begin
+      to = candidate == 2'd0 ? p1 : candidate == 2'd1 ? p2 : p3;
+      from = p0;
+    end else begin
+      to = p3;
+      from = candidate == 2'd0 ? p2 : candidate == 2'd1 ? p1 : p0;
+    end
+  end
+
+  // Both components below 1/16 px give no direction
+  assign dx = 21'(signed'(to[19:0])) - 21'(signed'(from[19:0]));
+  assign dy = 21'(signed'(to[39:20])) - 21'(signed'(from[39:20]));
+  assign short = (dx > -21'sd16) & (dx < 21'sd16) & (dy > -21'sd16) & (dy < 21'sd16);
+
+  // Scale the chosen difference in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      direction_push <= 1'b0;
+    else
+      direction_push <= send;
+  end
+
+  clock_gate u_sent_gate (
+    .clk        (clk),
+    .enable     (send),
+    .test_enable(scan_en),
+    .gclk       (sent_clk)
+  );
+
+  always_ff @(posedge sent_clk) begin
+    sent_difference <= {dy, dx};
+    sent_target <= {base_ptr + 3'(piece), action == END};
+  end
+
+  analysis_direction u_direction (
+    .difference(sent_difference),
+    .direction (direction)
+  );
+
+  assign direction_target = sent_target;
+
+  // Let a short primary at steps 10 and 11 wait for the tail, where every
+  // candidate is known. Elsewhere a short candidate moves on to the next one.
+  assign defer = ~tail & primary_only & short;
+  assign take_direction = (action != NO_DIRECTION) & ~defer & (~short | (candidate == 2'd2));
+  assign send = (active | tail) & take_direction & direction_room & room;
+  assign action_done = ((action == NO_DIRECTION) | defer | send) & room;
+
+  // Claim queue entries as they are needed: one to place a piece, and the
+  // entries of the later pieces before their early directions are sent
+  always_comb begin
+    if (places)
+      room = queue_free != 4'd0;
+    else if (~tail & (kind == TWO_ROOTS) & (step == 4'd10))
+      room = queue_free >= 4'd2;
+    else if (~tail & (kind == TWO_ROOTS) & (step == 4'd11))
+      room = queue_free != 4'd0;
+    else if (~tail & (kind == QUADRATIC) & (step == 4'd2))
+      room = queue_free != 4'd0;
+    else
+      room = 1'b1;
+  end
+
+  // Step the job. Step 0 ends with the tail, because the job's parameters
+  // replace the tail's as it ends.
+  assign u_wait = needs_u & ~head_u_ready;
+  assign tail_advance = tail & action_done;
+  assign tail_finish = tail_advance & (tail_last ? ~late_end & ~late_start : ~(late_end & late_start));
+  assign step_free = tail ? (step == 4'd0) & tail_finish : 1'b1;
+  assign advance = active & (tail | action_done) & ~u_wait & step_free;
+  assign begin_job = advance & (step == 4'd0);
+  assign finish = advance & final_step;
+  assign hand_over = finish & ((kind == TWO_ROOTS) | (kind == QUADRATIC));
+
+  // Emit a piece with its first direction
+  assign emit = places & (tail ? tail_advance : advance);
+  assign emit_half_width = half_width;
+  assign emit_tolerance = tolerance;
+  assign emit_tag = tag;
+  assign emit_last = last & (tail | (piece == (kind == ONE_ROOT ? 2'd1 : 2'd0)) & (kind != TWO_ROOTS));
+
+  // Take the next segment once the current one ends. A short start of the
+  // middle piece keeps W1 and W5 in use, so it holds the next segment back.
+  assign head_kind = ~head_cubic ? QUADRATIC : head_count == 2'd0 ? PLAIN : head_count == 2'd1 ? ONE_ROOT : TWO_ROOTS;
+  assign accept = head_ready & (~active | finish) & ~(late_start & ~tail_finish);
+  assign pop = begin_job & (kind != TWO_ROOTS) | advance & (kind == TWO_ROOTS) & (step == 4'd5);
+  assign busy = active | tail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       step <= 4'd0;
-    end else if (take) begin
-      active <= 1'b1;
-      step <= 4'd0;
-    end else if (final_emit) begin
-      active <= 1'b0;
-    end else if (active & ~hold) begin
-      step <= step + 4'd1;
-    end
-  end
-
-  clock_gate u_item_gate (
-    .clk        (clk),
-    .enable     (take),
-    .test_enable(scan_en),
-    .gclk       (item_clk)
-  );
-
-  always_ff @(posedge item_clk) begin
-    quad <= ~head_cubic;
-    count <= head_cubic ? head_count : 2'd0;
-    t1 <= head_t1;
-    u <= head_u;
-    last <= head_last;
-    emit_half_width <= head_half_width;
-    emit_tolerance <= head_tolerance;
-    emit_tag <= head_tag;
-    raw0 <= head_points[31:0];
-    raw1 <= head_points[63:32];
-    raw2 <= head_points[95:64];
-    raw3 <= head_cubic ? head_points[127:96] : head_points[95:64];
-  end
-
-  assign c0 = widen(raw0);
-  assign c1 = widen(raw1);
-  assign c2 = widen(raw2);
-  assign c3 = widen(raw3);
-
-  // Choose each interpolation: first + (second - first) t, or for a quadratic
-  // first + 2 (second - first)/3 towards its control point
-  always_comb begin
-    issue = active;
-    elevate = 1'b0;
-    first = c0;
-    second = c1;
-    t = t1;
-    if (quad) begin
-      elevate = 1'b1;
-      t = ONE_THIRD;
-      case (step)
-        4'd0: begin
-          first = c0;
-          second = c1;
-        end
-        4'd1: begin
-          first = c3;
-          second = c1;
-        end
-        default: begin
-          issue = 1'b0;
-        end
-      endcase
+      candidate <= 2'd0;
+      tail <= 1'b0;
+      tail_last <= 1'b0;
+      tail_quadratic <= 1'b0;
+      late_end <= 1'b0;
+      late_start <= 1'b0;
     end else begin
-      case (step)
-        4'd0: begin
-          first = c0;
-          second = c1;
-          issue = count != 2'd0;
-        end
-        4'd1: begin
-          first = c1;
-          second = c2;
-        end
-        4'd2: begin
-          first = c2;
-          second = c3;
-        end
-        4'd3: begin
-          first = a;
-          second = r;
-        end
-        4'd4: begin
-          first = b;
-          second = r;
-        end
-        4'd5: begin
-          first = c;
-          second = c3;
-          t = u;
-          issue = two;
-        end
-        4'd6: begin
-          first = d;
-          second = r;
-        end
-        4'd7: begin
-          first = b;
-          second = c;
-          t = u;
-          issue = two;
-        end
-        4'd8: begin
-          first = r;
-          second = b;
-          t = u;
-          issue = two;
-        end
-        4'd9: begin
-          first = r;
-          second = f;
-          t = u;
-          issue = two;
-        end
-        4'd10: begin
-          first = r;
-          second = a;
-          t = u;
-          issue = two;
-        end
-        4'd12: begin
-          first = r;
-          second = b;
-          t = u;
-          issue = two;
-        end
-        default: begin
-          issue = 1'b0;
-        end
-      endcase
+      if (accept) begin
+        active <= 1'b1;
+        step <= 4'd0;
+      end else if (finish) begin
+        active <= 1'b0;
+      end else if (advance) begin
+        step <= step + 4'd1;
+      end
+
+      // The direction unit serves the tail first
+      if (tail_advance)
+        candidate <= tail_finish ? 2'd0 : 2'd1;
+      else if (~tail & advance)
+        candidate <= 2'd0;
+      else if ((action != NO_DIRECTION) & short & ~defer & (candidate != 2'd2))
+        candidate <= candidate + 2'd1;
+
+      if (hand_over) begin
+        tail <= 1'b1;
+        tail_last <= 1'b1;
+        tail_quadratic <= kind == QUADRATIC;
+      end else if (tail_finish) begin
+        tail <= 1'b0;
+      end
+      if (tail_advance & tail_last)
+        tail_last <= 1'b0;
+
+      if (advance & defer & (action == END))
+        late_end <= 1'b1;
+      else if (tail_advance & ~tail_last & late_end)
+        late_end <= 1'b0;
+      if (advance & defer & (action == START))
+        late_start <= 1'b1;
+      else if (tail_advance & ~tail_last & ~late_end)
+        late_start <= 1'b0;
     end
   end
 
-  assign step_x = 21'(signed'(second[19:0])) - 21'(signed'(first[19:0]));
-  assign step_y = 21'(signed'(second[39:20])) - 21'(signed'(first[39:20]));
-  assign difference_x = elevate ? 22'(step_x) <<< 1 : 22'(step_x);
-  assign difference_y = elevate ? 22'(step_y) <<< 1 : 22'(step_y);
-
-  analysis_lerp u_lane_x (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .issue     (issue),
-    .base      (first[19:0]),
-    .difference(difference_x),
-    .t         (t),
-    .result    (result_x)
-  );
-
-  analysis_lerp u_lane_y (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .issue     (issue),
-    .base      (first[39:20]),
-    .difference(difference_y),
-    .t         (t),
-    .result    (result_y)
-  );
-
-  assign r = {result_y, result_x};
-
-  // Keep the interpolated points: q0 q1 q2 r0 r1 s at the first root, then
-  // Q0 Q1 Q2 R0 R1 S at the second, in six registers
-  clock_gate u_a_gate (
+  // Keep the kind and the first interpolation parameter from the start
+  clock_gate u_kind_gate (
     .clk        (clk),
-    .enable     (active & (step == 4'd2 | (~quad & two & (step == 4'd9 | step == 4'd12)))),
+    .enable     (accept),
     .test_enable(scan_en),
-    .gclk       (a_clk)
+    .gclk       (kind_clk)
   );
 
-  always_ff @(posedge a_clk) begin
-    a <= r;
+  always_ff @(posedge kind_clk) begin
+    kind <= head_kind;
+    t <= head_cubic ? head_t1 : TWO_THIRDS;
   end
 
-  clock_gate u_b_gate (
+  // Keep the end points and parameters once the tail no longer needs them
+  clock_gate u_job_gate (
     .clk        (clk),
-    .enable     (active & ~quad & (step == 4'd3 | step == 4'd6 | (two & step == 4'd11))),
+    .enable     (begin_job),
     .test_enable(scan_en),
-    .gclk       (b_clk)
+    .gclk       (job_clk)
   );
 
-  always_ff @(posedge b_clk) begin
-    b <= r;
+  always_ff @(posedge job_clk) begin
+    base_ptr <= queue_write_ptr + 3'(emit);
+    last <= head_last;
+    start_point <= head_points[31:0];
+    end_point <= head_cubic ? head_points[127:96] : head_points[95:64];
+    half_width <= head_half_width;
+    tolerance <= head_tolerance;
+    tag <= head_tag;
   end
 
-  clock_gate u_c_gate (
+  // Keep the second interpolation parameter. The segment stays at the head until then.
+  clock_gate u_u_gate (
     .clk        (clk),
-    .enable     (active & ~quad & (step == 4'd4 | (two & step == 4'd10))),
+    .enable     (advance & (kind == TWO_ROOTS) & (step == 4'd5)),
     .test_enable(scan_en),
-    .gclk       (c_clk)
+    .gclk       (u_clk)
   );
 
-  always_ff @(posedge c_clk) begin
-    c <= r;
+  always_ff @(posedge u_clk) begin
+    u <= head_u;
   end
-
-  clock_gate u_d_gate (
-    .clk        (clk),
-    .enable     (active & ~quad & (step == 4'd5 | (two & step == 4'd14))),
-    .test_enable(scan_en),
-    .gclk       (d_clk)
-  );
-
-  always_ff @(posedge d_clk) begin
-    d <= r;
-  end
-
-  clock_gate u_e_gate (
-    .clk        (clk),
-    .enable     (active & ~quad & (step == 4'd8)),
-    .test_enable(scan_en),
-    .gclk       (e_clk)
-  );
-
-  always_ff @(posedge e_clk) begin
-    e <= r;
-  end
-
-  clock_gate u_f_gate (
-    .clk        (clk),
-    .enable     (active & ~quad & two & (step == 4'd7)),
-    .test_enable(scan_en),
-    .gclk       (f_clk)
-  );
-
-  always_ff @(posedge f_clk) begin
-    f <= r;
-  end
-
-  // Emit a piece
-  always_comb begin
-    point0 = c0;
-    point1 = c1;
-    point2 = c2;
-    point3 = c3;
-    if (quad) begin
-      point1 = a;
-      point2 = r;
-    end else if (step == 4'd8) begin
-      point1 = a;
-      point2 = d;
-      point3 = r;
-    end else if (step == 4'd9) begin
-      point0 = e;
-      point1 = b;
-      point2 = c;
-    end else if (step == 4'd14) begin
-      point0 = e;
-      point1 = c;
-      point2 = a;
-      point3 = r;
-    end else if (step == 4'd15) begin
-      point0 = d;
-      point1 = b;
-      point2 = f;
-    end
-  end
-
-  assign emit_curve = {point3[39:20], point3[19:0], point2[39:20], point2[19:0],
-                       point1[39:20], point1[19:0], point0[39:20], point0[19:0]};
-  assign emit_last = last & final_emit;
-
-  analysis_direction u_direction (
-    .point0         (point0),
-    .point1         (point1),
-    .point2         (point2),
-    .point3         (point3),
-    .start_direction(start_direction),
-    .end_direction  (end_direction)
-  );
 
 endmodule

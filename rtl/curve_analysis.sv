@@ -24,6 +24,8 @@ module curve_analysis (
   output logic         analysis_idle
 );
 
+  localparam int BUFFER_DEPTH = 3;
+
   logic [2:0]   operation;
   logic         is_segment;
   logic         is_cubic;
@@ -43,40 +45,33 @@ module curve_analysis (
   logic [4:0]   segment_tag;
   logic         parameters_clk;
 
-  logic [2:0]   push_index;
+  logic [1:0]   push_index;
   logic         buffer_full;
   logic         buffer_empty;
 
-  logic         coefficients_free;
-  logic         coefficients_busy;
+  logic         coefficients_start;
+  logic         coefficients_issued;
+  logic         coefficients_idle;
   logic         job_valid;
   logic         job_accept;
   logic         none;
-  logic [2:0]   job_index;
+  logic [1:0]   job_index;
   logic [32:0]  job_x;
-  logic         job_x_zero;
-  logic [17:0]  job_xt;
-  logic [12:0]  job_y0;
-  logic [4:0]   job_shift;
-  logic [15:0]  job_k1_magnitude;
-  logic         job_linear;
-  logic [15:0]  job_n_linear;
-  logic [16:0]  job_d_a;
-  logic [16:0]  job_dn_a;
-  logic [4:0]   job_sd_a;
-  logic [10:0]  job_r0_a;
-  logic [16:0]  job_n_b;
+  logic [15:0]  job_k0;
+  logic [15:0]  job_k1;
+  logic [15:0]  job_k2;
   logic         job_pre_a;
   logic         job_pre_b;
 
-  logic         result_valid;
-  logic [2:0]   result_index;
-  logic [1:0]   result_count;
-  logic [15:0]  result_t1;
-  logic [15:0]  result_u;
+  logic         found;
+  logic [1:0]   found_index;
+  logic [1:0]   found_count;
+  logic [15:0]  found_t1;
+  logic         found_u;
+  logic [15:0]  found_u_value;
   logic         roots_busy;
 
-  logic         head_valid;
+  logic         head_ready;
   logic [127:0] head_points;
   logic         head_cubic;
   logic         head_last;
@@ -85,24 +80,27 @@ module curve_analysis (
   logic [4:0]   head_tag;
   logic [1:0]   head_count;
   logic [15:0]  head_t1;
+  logic         head_u_ready;
   logic [15:0]  head_u;
-  logic         head_take;
+  logic         head_pop;
 
   logic [3:0]   queue_free;
+  logic [2:0]   queue_write_index;
   logic         queue_empty;
-  logic         room;
   logic         emit;
   logic [159:0] emit_curve;
   logic [15:0]  emit_half_width;
   logic [15:0]  emit_tolerance;
   logic [4:0]   emit_tag;
   logic         emit_last;
-  logic [41:0]  start_direction;
-  logic [41:0]  end_direction;
   logic         split_busy;
 
+  logic         direction_room;
+  logic         direction_push;
+  logic [3:0]   direction_target;
+  logic [31:0]  direction;
   logic         normal_valid;
-  logic         normal_end;
+  logic [3:0]   normal_target;
   logic [31:0]  normal;
   logic         normal_busy;
 
@@ -113,10 +111,11 @@ module curve_analysis (
   assign is_parameters = operation == 3'd2;
   assign segment_last = word_data[156];
 
-  // Take a segment once it fits, and the first one of a path once its tag is free.
+  // Take a segment once it fits, a cubic once its cross products are issued
+  // from the intake head, and the first one of a path once its tag is free.
   // Parameter and no-operation words are taken at once.
   assign tag_ready = in_path | next_free;
-  assign segment_ok = ~buffer_full & (~is_cubic | coefficients_free) & tag_ready;
+  assign segment_ok = ~buffer_full & (~is_cubic | coefficients_issued) & tag_ready;
   assign word_take = word_valid & run & (~is_segment | segment_ok);
   assign push = word_take & is_segment;
 
@@ -171,7 +170,9 @@ module curve_analysis (
   end
 
   // Segments in order, waiting for their roots
-  analysis_segment_buffer u_buffer (
+  analysis_segment_buffer #(
+    .DEPTH(BUFFER_DEPTH)
+  ) u_buffer (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -187,12 +188,14 @@ module curve_analysis (
     .empty          (buffer_empty),
     .mark           (none),
     .mark_index     (job_index),
-    .result_valid   (result_valid),
-    .result_index   (result_index),
-    .result_count   (result_count),
-    .result_t1      (result_t1),
-    .result_u       (result_u),
-    .head_valid     (head_valid),
+    .found          (found),
+    .found_index    (found_index),
+    .found_count    (found_count),
+    .found_t1       (found_t1),
+    .found_u        (found_u),
+    .found_u_index  (found_index),
+    .found_u_value  (found_u_value),
+    .head_ready     (head_ready),
     .head_points    (head_points),
     .head_cubic     (head_cubic),
     .head_last      (head_last),
@@ -201,114 +204,104 @@ module curve_analysis (
     .head_tag       (head_tag),
     .head_count     (head_count),
     .head_t1        (head_t1),
+    .head_u_ready   (head_u_ready),
     .head_u         (head_u),
-    .pop            (head_take)
+    .pop            (head_pop)
   );
 
-  // Coefficients and discriminant of each cubic
+  // Coefficients and discriminant of the cubic at the intake head
+  assign coefficients_start = word_valid & is_cubic & coefficients_idle;
+
   analysis_coefficients u_coefficients (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .load        (push & is_cubic),
-    .points      (word_data[127:0]),
-    .index       (push_index),
-    .free        (coefficients_free),
-    .busy        (coefficients_busy),
-    .job_valid   (job_valid),
-    .job_accept  (job_accept),
-    .none        (none),
-    .job_index   (job_index),
-    .job_x       (job_x),
-    .job_x_zero  (job_x_zero),
-    .job_xt      (job_xt),
-    .job_y0      (job_y0),
-    .job_shift   (job_shift),
-    .job_k1_magnitude  (job_k1_magnitude),
-    .job_linear  (job_linear),
-    .job_n_linear(job_n_linear),
-    .job_d_a     (job_d_a),
-    .job_dn_a    (job_dn_a),
-    .job_sd_a    (job_sd_a),
-    .job_r0_a    (job_r0_a),
-    .job_n_b     (job_n_b),
-    .job_pre_a   (job_pre_a),
-    .job_pre_b   (job_pre_b)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .start      (coefficients_start),
+    .points     (word_data[127:0]),
+    .issued     (coefficients_issued),
+    .taken      (push & is_cubic),
+    .taken_index(push_index),
+    .idle       (coefficients_idle),
+    .job_valid  (job_valid),
+    .job_accept (job_accept),
+    .none       (none),
+    .job_index  (job_index),
+    .job_x      (job_x),
+    .job_k0     (job_k0),
+    .job_k1     (job_k1),
+    .job_k2     (job_k2),
+    .job_pre_a  (job_pre_a),
+    .job_pre_b  (job_pre_b)
   );
 
   // Square root and quotients on the shared pair
   analysis_roots u_roots (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .job_valid   (job_valid),
-    .job_accept  (job_accept),
-    .job_index   (job_index),
-    .job_x       (job_x),
-    .job_x_zero  (job_x_zero),
-    .job_xt      (job_xt),
-    .job_y0      (job_y0),
-    .job_shift   (job_shift),
-    .job_k1_magnitude  (job_k1_magnitude),
-    .job_linear  (job_linear),
-    .job_n_linear(job_n_linear),
-    .job_d_a     (job_d_a),
-    .job_dn_a    (job_dn_a),
-    .job_sd_a    (job_sd_a),
-    .job_r0_a    (job_r0_a),
-    .job_n_b     (job_n_b),
-    .job_pre_a   (job_pre_a),
-    .job_pre_b   (job_pre_b),
-    .result_valid(result_valid),
-    .result_index(result_index),
-    .result_count(result_count),
-    .result_t1   (result_t1),
-    .result_u    (result_u),
-    .busy        (roots_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .job_valid    (job_valid),
+    .job_accept   (job_accept),
+    .job_index    (job_index),
+    .job_x        (job_x),
+    .job_k0       (job_k0),
+    .job_k1       (job_k1),
+    .job_k2       (job_k2),
+    .job_pre_a    (job_pre_a),
+    .job_pre_b    (job_pre_b),
+    .found        (found),
+    .found_index  (found_index),
+    .found_count  (found_count),
+    .found_t1     (found_t1),
+    .found_u      (found_u),
+    .found_u_value(found_u_value),
+    .busy         (roots_busy)
   );
 
   // Cut each segment into pieces
   analysis_split u_split (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .head_valid     (head_valid),
-    .head_points    (head_points),
-    .head_cubic     (head_cubic),
-    .head_last      (head_last),
-    .head_half_width(head_half_width),
-    .head_tolerance (head_tolerance),
-    .head_tag       (head_tag),
-    .head_count     (head_count),
-    .head_t1        (head_t1),
-    .head_u         (head_u),
-    .take           (head_take),
-    .queue_free     (queue_free),
-    .room           (room),
-    .emit           (emit),
-    .emit_curve     (emit_curve),
-    .emit_half_width(emit_half_width),
-    .emit_tolerance (emit_tolerance),
-    .emit_tag       (emit_tag),
-    .emit_last      (emit_last),
-    .start_direction(start_direction),
-    .end_direction  (end_direction),
-    .busy           (split_busy)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .head_ready      (head_ready),
+    .head_points     (head_points),
+    .head_cubic      (head_cubic),
+    .head_last       (head_last),
+    .head_half_width (head_half_width),
+    .head_tolerance  (head_tolerance),
+    .head_tag        (head_tag),
+    .head_count      (head_count),
+    .head_t1         (head_t1),
+    .head_u_ready    (head_u_ready),
+    .head_u          (head_u),
+    .pop             (head_pop),
+    .queue_free      (queue_free),
+    .queue_write_ptr (queue_write_index),
+    .emit            (emit),
+    .emit_curve      (emit_curve),
+    .emit_half_width (emit_half_width),
+    .emit_tolerance  (emit_tolerance),
+    .emit_tag        (emit_tag),
+    .emit_last       (emit_last),
+    .direction_room  (direction_room),
+    .direction_push  (direction_push),
+    .direction_target(direction_target),
+    .direction       (direction),
+    .busy            (split_busy)
   );
 
   // Unit normals at the piece ends
   analysis_normal u_normal (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .push           (emit),
-    .start_direction(start_direction),
-    .end_direction  (end_direction),
-    .room           (room),
-    .normal_valid   (normal_valid),
-    .normal_end     (normal_end),
-    .normal         (normal),
-    .busy           (normal_busy)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .push          (direction_push),
+    .push_target   (direction_target),
+    .push_direction(direction),
+    .room          (direction_room),
+    .normal_valid  (normal_valid),
+    .normal_target (normal_target),
+    .normal        (normal),
+    .busy          (normal_busy)
   );
 
   // Pieces for the fit loop
@@ -323,9 +316,10 @@ module curve_analysis (
     .alloc_tag       (emit_tag),
     .alloc_last      (emit_last),
     .free            (queue_free),
+    .write_index     (queue_write_index),
     .empty           (queue_empty),
     .normal_valid    (normal_valid),
-    .normal_end      (normal_end),
+    .normal_target   (normal_target),
     .normal          (normal),
     .piece_valid     (piece_valid),
     .piece           (piece),
@@ -335,7 +329,6 @@ module curve_analysis (
     .pushed_last     (pushed_last)
   );
 
-  assign analysis_idle = buffer_empty & ~coefficients_busy & ~roots_busy & ~split_busy
-                       & ~normal_busy & queue_empty;
+  assign analysis_idle = buffer_empty & coefficients_idle & ~roots_busy & ~split_busy & ~normal_busy & queue_empty;
 
 endmodule

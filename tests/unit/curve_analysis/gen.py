@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3] / 'model'))
 
 from stroker_model import arith  # noqa: E402
 from stroker_model.shapes import arc  # noqa: E402
-from stroker_model.words import (CUBIC, QUADRATIC, decode_intake, field,  # noqa: E402
+from stroker_model.words import (CUBIC, PARAMETERS, QUADRATIC, decode_intake, field,  # noqa: E402
                                  parameters_word, segment_word)
 
 TAGS = 32
@@ -314,6 +314,25 @@ def one_root(rng):
             return p
 
 
+def replay(path):
+    """The intake words of a test case, as the front end sends them."""
+    stream = Stream()
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith('//'):
+            continue
+        word = int(line, 16)
+        op, last, points, half_width, tolerance = decode_intake(word)
+        if op == PARAMETERS:
+            stream.parameters(half_width, tolerance)
+        elif op in (QUADRATIC, CUBIC):
+            stream.segment('cubic' if op == CUBIC else 'quad', points, last)
+        else:
+            stream.words.append(word)
+            stream.counts['noop'] += 1
+    return stream
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--out', required=True)
@@ -331,6 +350,7 @@ def main():
         'cubic0': only(rng, 200, gauge_arc),
         'quad': only(rng, 200, random_quad, 'quad'),
         'burst': burst(rng, 60),
+        'workload': replay(Path(__file__).resolve().parents[2] / 'cases' / 'workload.in.hex'),
     }
     for name, stream in streams.items():
         stream.write(out, name)

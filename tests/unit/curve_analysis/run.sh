@@ -33,7 +33,7 @@ passed=0
 failed=0
 # Test, stall percentage, and the cycle of a reset in mid-traffic (0 for none)
 runs=("mixed 0 0" "mixed 30 0" "mixed 30 9000" "cubic2 0 0" "cubic1 0 0" "cubic0 0 0" "quad 0 0"
-      "burst 0 0" "cubic2 30 0" "burst 30 2500")
+      "burst 0 0" "cubic2 30 0" "burst 30 2500" "workload 0 0")
 for entry in "${runs[@]}"; do
   read -r test stall reset <<<"$entry"
   log="$build/$test.$stall.$reset.log"
