@@ -10,6 +10,7 @@
     "rtl/analysis_root_seed.sv",
     "rtl/analysis_coefficients.sv",
     "rtl/analysis_normal_seed.sv",
+    "rtl/analysis_normal_square.sv",
     "rtl/analysis_normal.sv",
     "rtl/analysis_piece_queue.sv",
     "rtl/analysis_roots.sv",
@@ -18,7 +19,7 @@
     "rtl/analysis_lerp.sv",
     "rtl/analysis_split.sv",
     "rtl/curve_analysis.sv",
-    "rtl/fit_partial_product.sv",
+    "rtl/fit_coordinate.sv",
     "rtl/fit_control.sv",
     "rtl/fit_direction.sv",
     "rtl/fit_dispatch.sv",
@@ -26,7 +27,6 @@
     "rtl/fit_rsqrt_table.sv",
     "rtl/fit_normal.sv",
     "rtl/fit_return.sv",
-    "rtl/fit_partial_dot.sv",
     "rtl/fit_recip_table.sv",
     "rtl/fit_sine.sv",
     "rtl/fit_stats.sv",

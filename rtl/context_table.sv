@@ -67,7 +67,8 @@ module context_table #(
         .q({last[c], tag[c], tolerance[c], half_width[c]})
       );
 
-      // Update the busy flag and stack count
+      // Update the busy flag and stack count.
+      // The gate also opens in reset, so the update port is tested here as well.
       clock_gate u_state_gate (.clk(clk), .enable(load_here || update_here || !rst_n), .test_enable(scan_en), .gclk(state_clk));
 
       logic       busy_state;
@@ -80,7 +81,7 @@ module context_table #(
         end else if (load_here) begin
           busy_state <= 1'b1;
           count_state <= 4'd0;
-        end else begin
+        end else if (update_here) begin
           busy_state <= upd_busy;
           count_state <= upd_count;
         end

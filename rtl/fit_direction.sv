@@ -1,13 +1,14 @@
 // Midpoint direction
 
 module fit_direction (
-  input  logic [2:1]   stage_clk,
+  input  logic [11:10] stage_clk,
   input  logic [159:0] curve,
   output logic [14:0]  magnitude_x,
   output logic [14:0]  magnitude_y,
   output logic         negative_x,
   output logic         negative_y,
-  output logic         use_start_normal
+  output logic         use_start_normal,
+  output logic [41:0]  chord
 );
 
   logic signed [19:0] p0x;
@@ -43,18 +44,19 @@ module fit_direction (
   assign p3x = curve[139:120];
   assign p3y = curve[159:140];
 
-  // Take P3+P2-P1-P0, else the chord, else no direction
+  // Take P3+P2-P1-P0, else the chord, else no direction, and pass the chord on to the sine stages
   assign chord_x = p3x - p0x;
   assign chord_y = p3y - p0y;
   assign sum_x = chord_x + (p2x - p1x);
   assign sum_y = chord_y + (p2y - p1y);
   assign sum_zero = (sum_x == 22'sd0) && (sum_y == 22'sd0);
-  assign chord_zero = (p3x == p0x) && (p3y == p0y);
+  assign chord_zero = (chord_x == 21'sd0) && (chord_y == 21'sd0);
 
-  always_ff @(posedge stage_clk[1]) begin
+  always_ff @(posedge stage_clk[10]) begin
     direction_x <= sum_zero ? 22'(chord_x) : sum_x;
     direction_y <= sum_zero ? 22'(chord_y) : sum_y;
     direction_none <= sum_zero && chord_zero;
+    chord <= {chord_y, chord_x};
   end
 
   // Scale the larger magnitude to exactly 15 bits
@@ -76,7 +78,7 @@ module fit_direction (
   assign scaled_x = {absolute_x, 14'd0} >> shift;
   assign scaled_y = {absolute_y, 14'd0} >> shift;
 
-  always_ff @(posedge stage_clk[2]) begin
+  always_ff @(posedge stage_clk[11]) begin
     magnitude_x <= scaled_x[14:0];
     magnitude_y <= scaled_y[14:0];
     negative_x <= direction_x[21];

@@ -146,14 +146,16 @@ module fit_dispatch (
   logic signed [19:0] p2y;
   logic signed [19:0] p3x;
   logic signed [19:0] p3y;
-  logic signed [20:0] q0x;
-  logic signed [20:0] q0y;
-  logic signed [20:0] q2x;
-  logic signed [20:0] q2y;
-  logic signed [21:0] r0x;
-  logic signed [21:0] r0y;
-  logic signed [21:0] r1x;
-  logic signed [21:0] r1y;
+  logic signed [20:0] pair_0x;
+  logic signed [20:0] pair_0y;
+  logic signed [20:0] pair_1x;
+  logic signed [20:0] pair_1y;
+  logic signed [20:0] pair_2x;
+  logic signed [20:0] pair_2y;
+  logic signed [21:0] left_sum_x;
+  logic signed [21:0] left_sum_y;
+  logic signed [21:0] right_sum_x;
+  logic signed [21:0] right_sum_y;
   logic signed [22:0] mx;
   logic signed [22:0] my;
   logic [159:0]       left_curve;
@@ -168,18 +170,24 @@ module fit_dispatch (
   assign p2y = decide_curve[119:100];
   assign p3x = decide_curve[139:120];
   assign p3y = decide_curve[159:140];
-  assign q0x = p0x + p1x + 21'sd1;
-  assign q0y = p0y + p1y + 21'sd1;
-  assign q2x = p2x + p3x + 21'sd1;
-  assign q2y = p2y + p3y + 21'sd1;
-  assign r0x = p0x + 22'sd2 * p1x + p2x + 22'sd2;
-  assign r0y = p0y + 22'sd2 * p1y + p2y + 22'sd2;
-  assign r1x = p1x + 22'sd2 * p2x + p3x + 22'sd2;
-  assign r1y = p1y + 22'sd2 * p2y + p3y + 22'sd2;
-  assign mx = p0x + 23'sd3 * (p1x + p2x) + p3x + 23'sd4;
-  assign my = p0y + 23'sd3 * (p1y + p2y) + p3y + 23'sd4;
-  assign left_curve = {my[22:3], mx[22:3], r0y[21:2], r0x[21:2], q0y[20:1], q0x[20:1], p0y, p0x};
-  assign right_curve = {p3y, p3x, q2y[20:1], q2x[20:1], r1y[21:2], r1x[21:2], my[22:3], mx[22:3]};
+
+  // Share the sums of neighbouring points between the points of both halves.
+  // Each pair sum carries 1, which gives every rounding constant: q0 = (A+1)/2, r0 = (A+B+2)/4 and
+  // m = (A+2B+C+4)/8 for the pair sums A, B and C.
+  assign pair_0x = 21'(p0x) + 21'(p1x) + 21'sd1;
+  assign pair_0y = 21'(p0y) + 21'(p1y) + 21'sd1;
+  assign pair_1x = 21'(p1x) + 21'(p2x) + 21'sd1;
+  assign pair_1y = 21'(p1y) + 21'(p2y) + 21'sd1;
+  assign pair_2x = 21'(p2x) + 21'(p3x) + 21'sd1;
+  assign pair_2y = 21'(p2y) + 21'(p3y) + 21'sd1;
+  assign left_sum_x = 22'(pair_0x) + 22'(pair_1x);
+  assign left_sum_y = 22'(pair_0y) + 22'(pair_1y);
+  assign right_sum_x = 22'(pair_1x) + 22'(pair_2x);
+  assign right_sum_y = 22'(pair_1y) + 22'(pair_2y);
+  assign mx = 23'(left_sum_x) + 23'(right_sum_x);
+  assign my = 23'(left_sum_y) + 23'(right_sum_y);
+  assign left_curve = {my[22:3], mx[22:3], left_sum_y[21:2], left_sum_x[21:2], pair_0y[20:1], pair_0x[20:1], p0y, p0x};
+  assign right_curve = {p3y, p3x, pair_2y[20:1], pair_2x[20:1], right_sum_y[21:2], right_sum_x[21:2], my[22:3], mx[22:3]};
   assign next_depth = decide_depth + 4'd1;
 
   // Gate each request bank by its own load
@@ -188,7 +196,7 @@ module fit_dispatch (
   logic push_clk;
   logic word_clk;
 
-  clock_gate u_return_gate (.clk(clk), .enable(decide_split || decide_replay), .test_enable(scan_en), .gclk(return_clk));
+  clock_gate u_return_gate (.clk(clk), .enable(decide_split || decide_replay || return_valid || !rst_n), .test_enable(scan_en), .gclk(return_clk));
   clock_gate u_stack_gate (.clk(clk), .enable(decide_split || decide_pop), .test_enable(scan_en), .gclk(stack_clk));
   clock_gate u_push_gate (.clk(clk), .enable(decide_split), .test_enable(scan_en), .gclk(push_clk));
   clock_gate u_word_gate (.clk(clk), .enable(decide_emit), .test_enable(scan_en), .gclk(word_clk));
@@ -209,26 +217,37 @@ module fit_dispatch (
     end
   end
 
-  // Return the left half, or the whole sub-curve on a replay
+  // Return the left half, or the whole sub-curve on a replay.
+  // The register clears in the cycle after a return and throughout reset, so that the return path
+  // holds zero in every empty slot and its selects further on reduce to OR gates.
+  logic [227:0] split_data;
+  logic [227:0] replay_data;
+
+  assign split_data = {next_depth, decide_mid_normal, decide_start_normal, left_curve};
+  assign replay_data = {decide_depth, decide_end_normal, decide_start_normal, decide_curve};
+
   always_ff @(posedge return_clk) begin
-    if (decide_split) begin
-      return_data <= {next_depth, decide_mid_normal, decide_start_normal, left_curve};
-    end else begin
-      return_data <= {decide_depth, decide_end_normal, decide_start_normal, decide_curve};
-    end
+    return_data <= ({228{decide_split}} & split_data) | ({228{decide_replay}} & replay_data);
   end
 
   always_ff @(posedge stack_clk) begin
     stack_req_addr <= decide_stack_address;
   end
 
+  // Leave the unused bits of the stack entry and the output word at zero
+  logic [227:0] push_data;
+  logic [203:0] word_fields;
+
   always_ff @(posedge push_clk) begin
-    stack_req_wdata <= {28'd0, next_depth, decide_end_normal, decide_mid_normal, right_curve};
+    push_data <= {next_depth, decide_end_normal, decide_mid_normal, right_curve};
   end
 
   always_ff @(posedge word_clk) begin
-    word_data <= {4'd0, decide_done && done_path_end, decide_done, decide_tag, decide_context, decide_quads};
+    word_fields <= {decide_done && done_path_end, decide_done, decide_tag, decide_context, decide_quads};
   end
+
+  assign stack_req_wdata = {28'd0, push_data};
+  assign word_data = {4'd0, word_fields};
 
   // Update the context record and path tag
   assign upd_valid = decide_split || decide_pop || decide_done;

@@ -1,97 +1,87 @@
 // Midpoint error and output coordinates
 
 module fit_error (
-  input  logic [21:20]      stage_clk,
+  input  logic [21:20]       stage_clk,
   input  logic signed [22:0] ctl_sel_left_x,
   input  logic signed [22:0] ctl_sel_left_y,
   input  logic signed [22:0] ctl_sel_right_x,
   input  logic signed [22:0] ctl_sel_right_y,
-  input  logic signed [20:0] start_left_x,
-  input  logic signed [20:0] start_left_y,
-  input  logic signed [20:0] start_right_x,
-  input  logic signed [20:0] start_right_y,
-  input  logic signed [20:0] end_left_x,
-  input  logic signed [20:0] end_left_y,
-  input  logic signed [20:0] end_right_x,
-  input  logic signed [20:0] end_right_y,
-  input  logic signed [23:0] base_left_x,
-  input  logic signed [23:0] base_left_y,
-  input  logic signed [23:0] base_right_x,
-  input  logic signed [23:0] base_right_y,
+  input  logic signed [22:0] chord_base_x,
+  input  logic signed [22:0] chord_base_y,
+  input  logic signed [19:0] offset_base_x,
+  input  logic signed [19:0] offset_base_y,
+  input  logic [127:0]       end_quads,
   input  logic [15:0]        tolerance,
   output logic               pass_both,
   output logic [191:0]       quads
 );
 
-  // Round to 4 fraction bits and saturate
-  function automatic logic [15:0] output_coordinate(input logic signed [22:0] value);
-    logic signed [22:0] biased;
-    logic signed [18:0] rounded;
-    biased = value + 23'sd8;
-    rounded = biased[22:4];
-    if (rounded > 19'sd32767) begin
-      output_coordinate = 16'h7fff;
-    end else if (rounded < -19'sd32768) begin
-      output_coordinate = 16'h8000;
+  localparam logic [18:0] ERROR_LIMIT = 19'd262144;
+
+  // Take the magnitude of A0 + 2C + A3 - 4 * offset midpoint, limited to 2^18.
+  // Four times the tolerance is below 2^18, so a limited term fails as the whole one would. A negative
+  // term is kept as its complement and a flag, which the compare adds back.
+  function automatic logic [19:0] error_magnitude(input logic signed [22:0] chord_base, input logic signed [19:0] offset_base,
+                                                  input logic subtract, input logic signed [22:0] control);
+    logic signed [25:0] error;
+    if (subtract) begin
+      error = 26'(chord_base) - 26'(offset_base) + 26'(control) * 26'sd2;
     end else begin
-      output_coordinate = rounded[15:0];
+      error = 26'(chord_base) + 26'(offset_base) + 26'(control) * 26'sd2;
+    end
+    if (error >= 26'sd262144 || error <= -26'sd262144) begin
+      error_magnitude = {1'b0, ERROR_LIMIT};
+    end else begin
+      error_magnitude = {error[25], error[18:0] ^ {19{error[25]}}};
     end
   endfunction
 
-  // Take the magnitude of an error term
-  function automatic logic [24:0] error_magnitude(input logic signed [23:0] base, input logic signed [22:0] control);
-    logic signed [25:0] error;
-    error = 26'(base) + 26'(control) * 26'sd2;
-    error_magnitude = error[25] ? 25'(-error) : error[24:0];
-  endfunction
+  // Saturate the control points to output coordinates
+  logic [63:0] control_quads_wire;
 
-  // Form A0 + 2C + A3 - 4 * offset midpoint and the output coordinates
-  logic [24:0]  error_left_x;
-  logic [24:0]  error_left_y;
-  logic [24:0]  error_right_x;
-  logic [24:0]  error_right_y;
-  logic [191:0] quads_20;
+  fit_coordinate #(.WIDTH(23)) u_coordinate_0 (.value(ctl_sel_left_x), .coordinate(control_quads_wire[15:0]));
+  fit_coordinate #(.WIDTH(23)) u_coordinate_1 (.value(ctl_sel_left_y), .coordinate(control_quads_wire[31:16]));
+  fit_coordinate #(.WIDTH(23)) u_coordinate_2 (.value(ctl_sel_right_x), .coordinate(control_quads_wire[47:32]));
+  fit_coordinate #(.WIDTH(23)) u_coordinate_3 (.value(ctl_sel_right_y), .coordinate(control_quads_wire[63:48]));
+
+  // Form the limited error terms
+  logic [19:0]  error_left_x;
+  logic [19:0]  error_left_y;
+  logic [19:0]  error_right_x;
+  logic [19:0]  error_right_y;
+  logic [63:0]  control_quads;
+  logic [127:0] end_quads_20;
 
   always_ff @(posedge stage_clk[20]) begin
-    error_left_x <= error_magnitude(base_left_x, ctl_sel_left_x);
-    error_left_y <= error_magnitude(base_left_y, ctl_sel_left_y);
-    error_right_x <= error_magnitude(base_right_x, ctl_sel_right_x);
-    error_right_y <= error_magnitude(base_right_y, ctl_sel_right_y);
-    quads_20[15:0] <= output_coordinate(23'(start_left_x));
-    quads_20[31:16] <= output_coordinate(23'(start_left_y));
-    quads_20[47:32] <= output_coordinate(ctl_sel_left_x);
-    quads_20[63:48] <= output_coordinate(ctl_sel_left_y);
-    quads_20[79:64] <= output_coordinate(23'(end_left_x));
-    quads_20[95:80] <= output_coordinate(23'(end_left_y));
-    quads_20[111:96] <= output_coordinate(23'(start_right_x));
-    quads_20[127:112] <= output_coordinate(23'(start_right_y));
-    quads_20[143:128] <= output_coordinate(ctl_sel_right_x);
-    quads_20[159:144] <= output_coordinate(ctl_sel_right_y);
-    quads_20[175:160] <= output_coordinate(23'(end_right_x));
-    quads_20[191:176] <= output_coordinate(23'(end_right_y));
+    error_left_x <= error_magnitude(chord_base_x, offset_base_x, 1'b0, ctl_sel_left_x);
+    error_left_y <= error_magnitude(chord_base_y, offset_base_y, 1'b0, ctl_sel_left_y);
+    error_right_x <= error_magnitude(chord_base_x, offset_base_x, 1'b1, ctl_sel_right_x);
+    error_right_y <= error_magnitude(chord_base_y, offset_base_y, 1'b1, ctl_sel_right_y);
+    control_quads <= control_quads_wire;
+    end_quads_20 <= end_quads;
   end
 
   // Compare max + min/2 with 4 * tolerance.
-  // Both orders are compared while the larger term is found, which keeps the stage short.
-  logic [25:0] limit;
-  logic [25:0] left_x_major;
-  logic [25:0] left_y_major;
-  logic [25:0] right_x_major;
-  logic [25:0] right_y_major;
+  // max + min/2 is the larger of x + y/2 and y + x/2, so the test fails when either sum is over the limit.
+  function automatic logic over_limit(input logic [19:0] major, input logic [19:0] minor, input logic [19:0] limit);
+    logic [19:0] sum;
+    sum = 20'(major[18:0]) + 20'(minor[18:1]) + 20'(major[19]) + 20'(minor[19] && minor[0]);
+    over_limit = sum > limit;
+  endfunction
+
+  logic [19:0] limit;
   logic        left_fail;
   logic        right_fail;
 
-  assign limit = {8'd0, tolerance, 2'd0};
-  assign left_x_major = 26'(error_left_x) + 26'(error_left_y[24:1]);
-  assign left_y_major = 26'(error_left_y) + 26'(error_left_x[24:1]);
-  assign right_x_major = 26'(error_right_x) + 26'(error_right_y[24:1]);
-  assign right_y_major = 26'(error_right_y) + 26'(error_right_x[24:1]);
-  assign left_fail = (error_left_x >= error_left_y) ? (left_x_major > limit) : (left_y_major > limit);
-  assign right_fail = (error_right_x >= error_right_y) ? (right_x_major > limit) : (right_y_major > limit);
+  assign limit = {2'd0, tolerance, 2'd0};
+  assign left_fail = over_limit(error_left_x, error_left_y, limit) || over_limit(error_left_y, error_left_x, limit);
+  assign right_fail = over_limit(error_right_x, error_right_y, limit) || over_limit(error_right_y, error_right_x, limit);
 
+  // Assemble both quads, left side first, each as start, control and end point
   always_ff @(posedge stage_clk[21]) begin
     pass_both <= !left_fail && !right_fail;
-    quads <= quads_20;
+    quads <= {end_quads_20[127:96], control_quads[63:32], end_quads_20[95:64],
+              end_quads_20[63:32], control_quads[31:0], end_quads_20[31:0]};
   end
 
 endmodule

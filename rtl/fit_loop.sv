@@ -74,18 +74,35 @@ module fit_loop #(
   logic [227:0] returned_data;
   logic         issue_valid;
   logic         empty_issue;
+  logic [SLOTS-1:0] busy;
 
-  assign piece_take = slot_built && !returned_valid && !rd_busy && piece_valid;
+  assign piece_take = slot_built && !returned_valid && !busy[0] && piece_valid;
   assign issue_valid = returned_valid || piece_take;
   assign empty_issue = slot_built && !returned_valid && !piece_valid;
 
-  assign rd_ctx = slot;
   assign load_valid = piece_take;
   assign load_ctx = slot;
   assign load_half_width = piece[239:224];
   assign load_tolerance = piece[255:240];
   assign load_tag = piece[260:256];
   assign load_last = piece[261];
+
+  // Mirror the busy flags of the context table, so that its read port can serve stage 14.
+  // The register turns with the slot counter: bit k belongs to the context k slots after the
+  // issuing one, which puts the issuing context at bit 0 and the one that completes its piece at
+  // stage 23 at bit 5.
+  localparam int DONE_BIT = 5;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      for (int k = 0; k < SLOTS - 1; k++) begin
+        busy[k] <= busy[k+1] && !(k + 1 == DONE_BIT && done_valid);
+      end
+      busy[SLOTS-1] <= busy[0] || piece_take;
+    end
+  end
 
   // Shift the valid bits
   logic [21:0] valid;
@@ -110,42 +127,52 @@ module fit_loop #(
     end
   endgenerate
 
-  // Carry the sub-curve state.
-  // The record holds {tag, depth, N3, N0, curve}, in the stack entry's order below the tag.
-  logic [232:0] record [0:21];
-  logic [3:0]   count [0:20];
-  logic [15:0]  tolerance [0:20];
-  logic [15:0]  half_width [0:14];
-  logic [31:0]  mid_normal [11:21];
-  logic [232:0] issued_record;
-  logic [3:0]   issued_count;
-  logic [15:0]  issued_tolerance;
-  logic [15:0]  issued_half_width;
+  // Carry the sub-curve as {depth, N3, N0, curve}, the stack entry's order.
+  // The returned data is zero in every cycle without a returned sub-curve, so an OR selects it.
+  logic [227:0] record [0:21];
+  logic [227:0] issued_record;
 
-  // Load the returned sub-curve or the piece
-  assign issued_record[227:0] = returned_valid ? returned_data : {4'd0, piece[223:0]};
-  assign issued_record[232:228] = returned_valid ? rd_tag : piece[260:256];
-  assign issued_count = returned_valid ? rd_count : 4'd0;
-  assign issued_tolerance = returned_valid ? rd_tolerance : piece[255:240];
-  assign issued_half_width = returned_valid ? rd_half_width : piece[239:224];
+  assign issued_record = returned_data | ({228{!returned_valid}} & {4'd0, piece[223:0]});
 
-  fit_register #(.WIDTH(233)) u_record (.clk(stage_clk[0]), .d(issued_record), .q(record[0]));
-  fit_register #(.WIDTH(4)) u_count (.clk(stage_clk[0]), .d(issued_count), .q(count[0]));
-  fit_register #(.WIDTH(16)) u_tolerance (.clk(stage_clk[0]), .d(issued_tolerance), .q(tolerance[0]));
-  fit_register #(.WIDTH(16)) u_half_width (.clk(stage_clk[0]), .d(issued_half_width), .q(half_width[0]));
+  fit_register #(.WIDTH(228)) u_record (.clk(stage_clk[0]), .d(issued_record), .q(record[0]));
 
-  // Carry what later stages read
   generate
     for (genvar s = 1; s <= 21; s++) begin : gen_carry
-      fit_register #(.WIDTH(233)) u_record (.clk(stage_clk[s]), .d(record[s-1]), .q(record[s]));
+      fit_register #(.WIDTH(228)) u_record (.clk(stage_clk[s]), .d(record[s-1]), .q(record[s]));
+    end
+  endgenerate
+
+  // Read the context record of the sub-curve entering stage 14, issued 14 cycles ago.
+  // The record is loaded only at that issue and updated only at the sub-curve's stage 23, so it
+  // still holds the values that the issue saw.
+  logic [4:0]  table_context;
+  logic [3:0]  count [14:20];
+  logic [15:0] tolerance [14:20];
+  logic [15:0] half_width [14:16];
+  logic [4:0]  tag [14:21];
+  logic [31:0] mid_normal [16:21];
+
+  assign table_context = (slot >= 5'd14) ? slot - 5'd14 : slot + 5'd14;
+  assign rd_ctx = table_context;
+
+  fit_register #(.WIDTH(41)) u_context (
+    .clk(stage_clk[14]),
+    .d({rd_tag, rd_count, rd_tolerance, rd_half_width}),
+    .q({tag[14], count[14], tolerance[14], half_width[14]})
+  );
+
+  // Carry the context fields and the midpoint normal to where they are read
+  generate
+    for (genvar s = 15; s <= 21; s++) begin : gen_context_carry
+      fit_register #(.WIDTH(5)) u_tag (.clk(stage_clk[s]), .d(tag[s-1]), .q(tag[s]));
       if (s <= 20) begin : gen_count
         fit_register #(.WIDTH(4)) u_count (.clk(stage_clk[s]), .d(count[s-1]), .q(count[s]));
         fit_register #(.WIDTH(16)) u_tolerance (.clk(stage_clk[s]), .d(tolerance[s-1]), .q(tolerance[s]));
       end
-      if (s <= 14) begin : gen_half_width
+      if (s <= 16) begin : gen_half_width
         fit_register #(.WIDTH(16)) u_half_width (.clk(stage_clk[s]), .d(half_width[s-1]), .q(half_width[s]));
       end
-      if (s >= 12) begin : gen_mid_normal
+      if (s >= 17) begin : gen_mid_normal
         fit_register #(.WIDTH(32)) u_mid_normal (.clk(stage_clk[s]), .d(mid_normal[s-1]), .q(mid_normal[s]));
       end
     end
@@ -156,7 +183,6 @@ module fit_loop #(
   logic [31:0]  start_normal [0:21];
   logic [31:0]  end_normal [0:21];
   logic [3:0]   depth [0:21];
-  logic [4:0]   tag [0:21];
 
   generate
     for (genvar s = 0; s <= 21; s++) begin : gen_field
@@ -164,108 +190,92 @@ module fit_loop #(
       assign start_normal[s] = record[s][191:160];
       assign end_normal[s] = record[s][223:192];
       assign depth[s] = record[s][227:224];
-      assign tag[s] = record[s][232:228];
     end
   endgenerate
 
-  // Find the midpoint direction, stages 1 and 2
+  // Find the midpoint direction, stages 10 and 11
   logic [14:0] magnitude_x;
   logic [14:0] magnitude_y;
   logic        negative_x;
   logic        negative_y;
   logic        use_start_normal;
+  logic [41:0] chord;
 
   fit_direction u_direction (
-    .stage_clk(stage_clk[2:1]),
-    .curve(curve[0]),
-    .magnitude_x(magnitude_x),
-    .magnitude_y(magnitude_y),
-    .negative_x(negative_x),
-    .negative_y(negative_y),
-    .use_start_normal(use_start_normal)
-  );
-
-  // Normalize it, stages 3 to 11
-  fit_normal u_normal (
-    .stage_clk(stage_clk[11:3]),
+    .stage_clk(stage_clk[11:10]),
+    .curve(curve[9]),
     .magnitude_x(magnitude_x),
     .magnitude_y(magnitude_y),
     .negative_x(negative_x),
     .negative_y(negative_y),
     .use_start_normal(use_start_normal),
-    .start_normal(start_normal[10]),
-    .normal(mid_normal[11])
+    .chord(chord)
   );
 
-  // Find the sine terms, stages 6 to 12
+  // Normalize it, stages 12 to 16
+  fit_normal u_normal (
+    .stage_clk(stage_clk[16:12]),
+    .magnitude_x(magnitude_x),
+    .magnitude_y(magnitude_y),
+    .negative_x(negative_x),
+    .negative_y(negative_y),
+    .use_start_normal(use_start_normal),
+    .start_normal(start_normal[15]),
+    .normal(mid_normal[16])
+  );
+
+  // Find the reciprocal sine and the numerators of a, stages 11 to 16
   logic [19:0] reciprocal;
-  logic [18:0] offset_term;
-  logic [21:0] chord_term;
-  logic        sine_negative;
+  logic [21:0] numerator_left;
+  logic [21:0] numerator_right;
   logic        straight;
 
   fit_sine u_sine (
-    .stage_clk(stage_clk[12:6]),
-    .start_normal(start_normal[5]),
-    .end_normal(end_normal[5]),
-    .curve(curve[9]),
-    .end_normal_late(end_normal[10]),
-    .half_width(half_width[10]),
+    .stage_clk(stage_clk[16:11]),
+    .chord(chord),
+    .end_normal_early(end_normal[10]),
+    .start_normal(start_normal[11]),
+    .end_normal(end_normal[11]),
+    .half_width(half_width[14]),
     .reciprocal(reciprocal),
-    .offset_term(offset_term),
-    .chord_term(chord_term),
-    .sine_negative(sine_negative),
+    .numerator_left(numerator_left),
+    .numerator_right(numerator_right),
     .straight(straight)
   );
 
-  // Find the control points, stages 13 to 19
+  // Find the control points, stages 17 to 19
   logic signed [22:0] ctl_sel_left_x;
   logic signed [22:0] ctl_sel_left_y;
   logic signed [22:0] ctl_sel_right_x;
   logic signed [22:0] ctl_sel_right_y;
-  logic signed [20:0] start_left_x;
-  logic signed [20:0] start_left_y;
-  logic signed [20:0] start_right_x;
-  logic signed [20:0] start_right_y;
-  logic signed [20:0] end_left_x;
-  logic signed [20:0] end_left_y;
-  logic signed [20:0] end_right_x;
-  logic signed [20:0] end_right_y;
-  logic signed [23:0] base_left_x;
-  logic signed [23:0] base_left_y;
-  logic signed [23:0] base_right_x;
-  logic signed [23:0] base_right_y;
+  logic signed [22:0] chord_base_x;
+  logic signed [22:0] chord_base_y;
+  logic signed [19:0] offset_base_x;
+  logic signed [19:0] offset_base_y;
+  logic [127:0]       end_quads;
 
   fit_control u_control (
-    .stage_clk(stage_clk[19:13]),
+    .stage_clk(stage_clk[19:17]),
     .reciprocal(reciprocal),
-    .offset_term(offset_term),
-    .chord_term(chord_term),
-    .sine_negative(sine_negative),
+    .numerator_left(numerator_left),
+    .numerator_right(numerator_right),
     .straight(straight),
-    .half_width(half_width[13]),
-    .half_width_late(half_width[14]),
-    .start_normal(start_normal[13]),
-    .end_normal(end_normal[13]),
-    .mid_normal(mid_normal[14]),
-    .start_normal_late(start_normal[15]),
-    .curve(curve[15]),
+    .half_width(half_width[16]),
+    .start_normal(start_normal[16]),
+    .end_normal(end_normal[16]),
+    .mid_normal(mid_normal[16]),
+    .start_normal_late(start_normal[17]),
+    .curve(curve[17]),
+    .curve_late(curve[18]),
     .ctl_sel_left_x(ctl_sel_left_x),
     .ctl_sel_left_y(ctl_sel_left_y),
     .ctl_sel_right_x(ctl_sel_right_x),
     .ctl_sel_right_y(ctl_sel_right_y),
-    .start_left_x(start_left_x),
-    .start_left_y(start_left_y),
-    .start_right_x(start_right_x),
-    .start_right_y(start_right_y),
-    .end_left_x(end_left_x),
-    .end_left_y(end_left_y),
-    .end_right_x(end_right_x),
-    .end_right_y(end_right_y),
-    .base_left_x(base_left_x),
-    .base_left_y(base_left_y),
-    .base_right_x(base_right_x),
-    .base_right_y(base_right_y)
+    .chord_base_x(chord_base_x),
+    .chord_base_y(chord_base_y),
+    .offset_base_x(offset_base_x),
+    .offset_base_y(offset_base_y),
+    .end_quads(end_quads)
   );
 
   // Measure the midpoint error, stages 20 and 21
@@ -278,18 +288,11 @@ module fit_loop #(
     .ctl_sel_left_y(ctl_sel_left_y),
     .ctl_sel_right_x(ctl_sel_right_x),
     .ctl_sel_right_y(ctl_sel_right_y),
-    .start_left_x(start_left_x),
-    .start_left_y(start_left_y),
-    .start_right_x(start_right_x),
-    .start_right_y(start_right_y),
-    .end_left_x(end_left_x),
-    .end_left_y(end_left_y),
-    .end_right_x(end_right_x),
-    .end_right_y(end_right_y),
-    .base_left_x(base_left_x),
-    .base_left_y(base_left_y),
-    .base_right_x(base_right_x),
-    .base_right_y(base_right_y),
+    .chord_base_x(chord_base_x),
+    .chord_base_y(chord_base_y),
+    .offset_base_x(offset_base_x),
+    .offset_base_y(offset_base_y),
+    .end_quads(end_quads),
     .tolerance(tolerance[20]),
     .pass_both(pass_both),
     .quads(quads)

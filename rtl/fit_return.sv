@@ -44,9 +44,12 @@ module fit_return (
     end
   end
 
-  // Wait for the stack read
-  clock_gate u_gate_24 (.clk(clk), .enable(return_valid), .test_enable(scan_en), .gclk(clk_24));
-  clock_gate u_gate_25 (.clk(clk), .enable(valid_24), .test_enable(scan_en), .gclk(clk_25));
+  // Wait for the stack read.
+  // Each register also loads in the cycle after its slot is used and throughout reset, so that it
+  // holds zero in every empty slot. The zeros reach the last register five cycles into a reset,
+  // within the minimum reset length.
+  clock_gate u_gate_24 (.clk(clk), .enable(return_valid || valid_24 || !rst_n), .test_enable(scan_en), .gclk(clk_24));
+  clock_gate u_gate_25 (.clk(clk), .enable(valid_24 || valid_25 || !rst_n), .test_enable(scan_en), .gclk(clk_25));
 
   always_ff @(posedge clk_24) begin
     data_24 <= return_data;
@@ -56,15 +59,15 @@ module fit_return (
     data_25 <= data_24;
   end
 
-  // Take a popped entry from the capture register
-  clock_gate u_gate_26 (.clk(clk), .enable(valid_25 || pop_25), .test_enable(scan_en), .gclk(clk_26));
+  // Take a popped entry from the capture register, else the returned sub-curve
+  clock_gate u_gate_26 (.clk(clk), .enable(valid_25 || pop_25 || valid_26 || !rst_n), .test_enable(scan_en), .gclk(clk_26));
 
   always_ff @(posedge clk_26) begin
-    data_26 <= pop_25 ? stack_rdata[227:0] : data_25;
+    data_26 <= ({228{pop_25}} & stack_rdata[227:0]) | data_25;
   end
 
-  // Hold for the issue mux
-  clock_gate u_gate_27 (.clk(clk), .enable(valid_26), .test_enable(scan_en), .gclk(clk_27));
+  // Hold for the issue select
+  clock_gate u_gate_27 (.clk(clk), .enable(valid_26 || returned_valid || !rst_n), .test_enable(scan_en), .gclk(clk_27));
 
   always_ff @(posedge clk_27) begin
     returned_data <= data_26;

@@ -1,86 +1,92 @@
-// Sine, cosine and the control-point terms
+// Sine, reciprocal sine and the numerators of a
 
 module fit_sine (
-  input  logic [12:6]  stage_clk,
+  input  logic [16:11] stage_clk,
+  input  logic [41:0]  chord,
+  input  logic [31:0]  end_normal_early,
   input  logic [31:0]  start_normal,
   input  logic [31:0]  end_normal,
-  input  logic [159:0] curve,
-  input  logic [31:0]  end_normal_late,
   input  logic [15:0]  half_width,
   output logic [19:0]  reciprocal,
-  output logic [18:0]  offset_term,
-  output logic [21:0]  chord_term,
-  output logic         sine_negative,
+  output logic [21:0]  numerator_left,
+  output logic [21:0]  numerator_right,
   output logic         straight
 );
 
-  logic [24:0] sine_low;
-  logic [24:0] sine_high;
-  logic [24:0] cosine_low;
-  logic [24:0] cosine_high;
-  logic [32:0] sine_sum;
-  logic [32:0] cosine_sum;
-  logic [15:0] sine;
-  logic [15:0] cosine;
+  // Form g = rnd(chord . N3, 14) early and carry it, which is narrower than carrying the chord
+  logic signed [20:0] chord_x;
+  logic signed [20:0] chord_y;
+  logic signed [15:0] early_x;
+  logic signed [15:0] early_y;
+  logic signed [37:0] chord_sum;
+  logic signed [21:0] chord_term_11;
+  logic signed [21:0] chord_term_12;
+  logic signed [21:0] chord_term_13;
+  logic signed [21:0] chord_term_14;
+  logic signed [21:0] chord_term_15;
+
+  assign chord_x = chord[20:0];
+  assign chord_y = chord[41:21];
+  assign early_x = end_normal_early[15:0];
+  assign early_y = end_normal_early[31:16];
+  assign chord_sum = chord_x * early_x + chord_y * early_y + 38'sd8192;
+
+  always_ff @(posedge stage_clk[11]) begin
+    chord_term_11 <= chord_sum[35:14];
+  end
+
+  // Multiply conj(N0) by N3 in three products instead of four.
+  // N0 . N3 is the shared product plus the cosine product, and N0 x N3 the shared product plus the
+  // sine product, both exactly.
+  logic signed [15:0] start_x;
+  logic signed [15:0] start_y;
+  logic signed [15:0] end_x;
+  logic signed [15:0] end_y;
+  logic signed [16:0] start_difference;
+  logic signed [16:0] end_difference;
+  logic signed [16:0] end_sum;
+  logic signed [32:0] shared_product;
+  logic signed [32:0] sine_product;
+  logic signed [32:0] cosine_product;
+
+  assign start_x = start_normal[15:0];
+  assign start_y = start_normal[31:16];
+  assign end_x = end_normal[15:0];
+  assign end_y = end_normal[31:16];
+  assign start_difference = 17'(start_x) - 17'(start_y);
+  assign end_difference = 17'(end_y) - 17'(end_x);
+  assign end_sum = 17'(end_x) + 17'(end_y);
+
+  always_ff @(posedge stage_clk[12]) begin
+    shared_product <= end_x * start_difference;
+    sine_product <= start_x * end_difference;
+    cosine_product <= start_y * end_sum;
+    chord_term_12 <= chord_term_11;
+  end
+
+  // Round the sine to 14 fraction bits, and find 1 - cos from the cosine's sum directly.
+  // 2^14 - rnd(z, 14) equals (2^28 + 2^13 - 1 - z) >> 14, so the cosine is never formed.
+  logic signed [33:0] sine_sum;
+  logic signed [33:0] versine_sum;
+  logic signed [15:0] sine;
+  logic signed [16:0] versine;
+
+  assign sine_sum = 34'(shared_product) + 34'(sine_product) + 34'sd8192;
+  assign versine_sum = 34'sd268443647 - 34'(shared_product) - 34'(cosine_product);
+
+  always_ff @(posedge stage_clk[13]) begin
+    sine <= sine_sum[29:14];
+    versine <= versine_sum[30:14];
+    chord_term_13 <= chord_term_12;
+  end
+
+  // Look up the reciprocal seed of |sine|
   logic [15:0] sine_negated;
   logic [14:0] sine_magnitude;
   logic [5:0]  table_index;
   logic [2:0]  table_shift;
   logic [19:0] table_seed;
-  logic [14:0] stage8_magnitude;
-  logic [19:0] stage8_seed;
-  logic [16:0] stage8_versine;
-  logic [23:0] check_low;
-  logic [13:0] check_high;
-  logic [19:0] stage9_seed;
-  logic [16:0] stage9_versine;
-  logic [23:0] check_product;
-  logic [9:0]  correction;
-  logic [19:0] stage10_seed;
-  logic [16:0] stage10_versine;
-  logic [20:0] chord_x;
-  logic [20:0] chord_y;
-  logic [19:0] step_low;
-  logic [19:0] step_high;
-  logic [19:0] stage11_seed;
-  logic [25:0] versine_low;
-  logic [23:0] versine_high;
-  logic [29:0] chord_low;
-  logic [29:0] chord_high;
-  logic [36:0] step_sum;
-  logic [32:0] versine_sum;
-  logic [36:0] chord_sum;
-  logic [1:0]  flags [8:11];
 
-  // Form the partial products of N0 x N3 and N0 . N3
-  fit_partial_dot #(
-    .A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8), .LOW_OUT(25), .HIGH_OUT(25), .SUBTRACT(1'b1)
-  ) u_sine (
-    .clk(stage_clk[6]),
-    .a0(start_normal[15:0]), .b0(end_normal[31:16]),
-    .a1(start_normal[31:16]), .b1(end_normal[15:0]),
-    .low(sine_low), .high(sine_high)
-  );
-
-  fit_partial_dot #(
-    .A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8), .LOW_OUT(25), .HIGH_OUT(25), .SUBTRACT(1'b0)
-  ) u_cosine (
-    .clk(stage_clk[6]),
-    .a0(start_normal[15:0]), .b0(end_normal[15:0]),
-    .a1(start_normal[31:16]), .b1(end_normal[31:16]),
-    .low(cosine_low), .high(cosine_high)
-  );
-
-  // Round both to 14 fraction bits
-  assign sine_sum = 33'(signed'(sine_low)) + {sine_high, 8'd0} + 33'd8192;
-  assign cosine_sum = 33'(signed'(cosine_low)) + {cosine_high, 8'd0} + 33'd8192;
-
-  always_ff @(posedge stage_clk[7]) begin
-    sine <= sine_sum[29:14];
-    cosine <= cosine_sum[29:14];
-  end
-
-  // Look up the reciprocal seed of |sine|
   assign sine_negated = -sine;
   assign sine_magnitude = sine[15] ? sine_negated[14:0] : sine[14:0];
 
@@ -108,93 +114,69 @@ module fit_sine (
     .seed(table_seed)
   );
 
-  always_ff @(posedge stage_clk[8]) begin
-    stage8_magnitude <= sine_magnitude;
-    stage8_seed <= table_seed >> table_shift;
-    stage8_versine <= 17'sd16384 - 17'(signed'(cosine));
+  logic [14:0]        magnitude_14;
+  logic [19:0]        seed_14;
+  logic signed [16:0] versine_14;
+  logic               negative_14;
+  logic               straight_14;
+
+  always_ff @(posedge stage_clk[14]) begin
+    magnitude_14 <= sine_magnitude;
+    seed_14 <= table_seed >> table_shift;
+    negative_14 <= sine[15];
+    straight_14 <= sine_magnitude[14:10] == 5'd0;
+    versine_14 <= versine;
+    chord_term_14 <= chord_term_13;
   end
 
-  // Multiply |sine| by the seed, modulo 2^24
-  fit_partial_product #(
-    .A_WIDTH(15), .A_SIGNED(1'b0), .B_WIDTH(20), .B_SIGNED(1'b0),
-    .LOW_WIDTH(10), .LOW_OUT(24), .HIGH_OUT(14)
-  ) u_check (
-    .clk(stage_clk[9]), .a(stage8_magnitude), .b(stage8_seed),
-    .low(check_low), .high(check_high)
-  );
+  // Form k = rnd(h (1 - cos), 14), with h from the context record of stage 14
+  logic signed [16:0] half_width_signed;
+  logic signed [34:0] offset_sum;
 
-  always_ff @(posedge stage_clk[9]) begin
-    stage9_seed <= stage8_seed;
-    stage9_versine <= stage8_versine;
-  end
+  assign half_width_signed = {1'b0, half_width};
+  assign offset_sum = half_width_signed * versine_14 + 35'sd8192;
 
-  // Keep t = product >> 14 as the difference 2^16 - t.
+  // Keep t = (|sine| * seed) >> 14 as its difference from 2^16.
   // The model's t lies within 2^16 - 508 and 2^16 + 500 for every sine of 1/16 or more, so its
-  // low 10 bits give the difference.
-  assign check_product = check_low + {check_high, 10'd0};
+  // low 10 bits give the difference, and the product is needed only modulo 2^24.
+  logic [23:0]        check_product;
+  logic signed [9:0]  check_term;
+  logic [19:0]        seed_15;
+  logic signed [18:0] offset_term_15;
+  logic               negative_15;
+  logic               straight_15;
 
-  always_ff @(posedge stage_clk[10]) begin
-    correction <= -check_product[23:14];
-    stage10_seed <= stage9_seed;
-    stage10_versine <= stage9_versine;
-    chord_x <= 21'(signed'(curve[139:120])) - 21'(signed'(curve[19:0]));
-    chord_y <= 21'(signed'(curve[159:140])) - 21'(signed'(curve[39:20]));
+  assign check_product = magnitude_14 * seed_14;
+
+  always_ff @(posedge stage_clk[15]) begin
+    check_term <= check_product[23:14];
+    seed_15 <= seed_14;
+    offset_term_15 <= offset_sum[32:14];
+    chord_term_15 <= chord_term_14;
+    negative_15 <= negative_14;
+    straight_15 <= straight_14;
   end
 
-  // Form the Newton step, h * (1 - cos) and chord . N3
-  fit_partial_product #(
-    .A_WIDTH(10), .A_SIGNED(1'b1), .B_WIDTH(20), .B_SIGNED(1'b0),
-    .LOW_WIDTH(10), .LOW_OUT(20), .HIGH_OUT(20)
-  ) u_step (
-    .clk(stage_clk[11]), .a(correction), .b(stage10_seed),
-    .low(step_low), .high(step_high)
-  );
+  // Refine to r = (r0 * (2^16 - (t - 2^16))) >> 16
+  logic signed [20:0] seed_signed;
+  logic signed [37:0] step_sum;
 
-  fit_partial_product #(
-    .A_WIDTH(16), .A_SIGNED(1'b0), .B_WIDTH(17), .B_SIGNED(1'b1),
-    .LOW_WIDTH(9), .LOW_OUT(26), .HIGH_OUT(24)
-  ) u_versine (
-    .clk(stage_clk[11]), .a(half_width), .b(stage10_versine),
-    .low(versine_low), .high(versine_high)
-  );
+  assign seed_signed = {1'b0, seed_15};
+  assign step_sum = (38'(seed_signed) <<< 16) - seed_signed * check_term;
 
-  fit_partial_dot #(
-    .A_WIDTH(21), .B_WIDTH(16), .LOW_WIDTH(8), .LOW_OUT(30), .HIGH_OUT(30), .SUBTRACT(1'b0)
-  ) u_chord (
-    .clk(stage_clk[11]),
-    .a0(chord_x), .b0(end_normal_late[15:0]),
-    .a1(chord_y), .b1(end_normal_late[31:16]),
-    .low(chord_low), .high(chord_high)
-  );
+  // Form num = -(g +- k) sign(sin) for each side.
+  // |g| + |k| stays below 1.6 * 2^20 for unit normals, so num fits 22 bits.
+  logic signed [21:0] distance_left;
+  logic signed [21:0] distance_right;
 
-  always_ff @(posedge stage_clk[11]) begin
-    stage11_seed <= stage10_seed;
-  end
+  assign distance_left = chord_term_15 + 22'(offset_term_15);
+  assign distance_right = chord_term_15 - 22'(offset_term_15);
 
-  // Sum the three
-  assign step_sum = {1'b0, stage11_seed, 16'd0} + 37'(signed'(step_low)) + {{7{step_high[19]}}, step_high, 10'd0};
-  assign versine_sum = 33'(signed'(versine_low)) + {versine_high, 9'd0} + 33'd8192;
-  assign chord_sum = 37'(signed'(chord_low)) + {chord_high[28:0], 8'd0} + 37'd8192;
-
-  always_ff @(posedge stage_clk[12]) begin
+  always_ff @(posedge stage_clk[16]) begin
     reciprocal <= step_sum[35:16];
-    offset_term <= versine_sum[32:14];
-    chord_term <= chord_sum[35:14];
-    sine_negative <= flags[11][0];
-    straight <= flags[11][1];
+    numerator_left <= negative_15 ? distance_left : -distance_left;
+    numerator_right <= negative_15 ? distance_right : -distance_right;
+    straight <= straight_15;
   end
-
-  // Carry the straight flag and the sign of the sine
-  fit_register #(.WIDTH(2)) u_flags_8 (
-    .clk(stage_clk[8]),
-    .d({sine_magnitude[14:10] == 5'd0, sine[15]}),
-    .q(flags[8])
-  );
-
-  generate
-    for (genvar s = 9; s <= 11; s++) begin : gen_flags
-      fit_register #(.WIDTH(2)) u_flags (.clk(stage_clk[s]), .d(flags[s-1]), .q(flags[s]));
-    end
-  endgenerate
 
 endmodule

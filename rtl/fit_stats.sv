@@ -42,7 +42,9 @@ module fit_stats (
     end
   end
 
-  // Count cycles from the first issue, which counts as one
+  // Count cycles from the first issue, which counts as one.
+  // Every gate below also opens in reset, so each count adds its condition rather than testing it,
+  // which keeps the first edge after reset from counting.
   clock_gate u_elapsed_gate (.clk(clk), .enable(stats_clear || started || first_issue || !rst_n), .test_enable(scan_en), .gclk(elapsed_clk));
 
   always_ff @(posedge elapsed_clk or negedge rst_n) begin
@@ -52,8 +54,8 @@ module fit_stats (
       elapsed <= 32'd0;
     end else if (first_issue) begin
       elapsed <= 32'd1;
-    end else if (elapsed != FULL) begin
-      elapsed <= elapsed + 32'd1;
+    end else begin
+      elapsed <= elapsed + 32'(started && elapsed != FULL);
     end
   end
 
@@ -66,7 +68,7 @@ module fit_stats (
     end else if (stats_clear) begin
       empty_running <= 32'd0;
     end else begin
-      empty_running <= empty_running + 32'd1;
+      empty_running <= empty_running + 32'(count_empty);
     end
   end
 
@@ -79,7 +81,7 @@ module fit_stats (
     end else if (stats_clear) begin
       stat_tests <= 32'd0;
     end else begin
-      stat_tests <= stat_tests + 32'd1;
+      stat_tests <= stat_tests + 32'(count_test);
     end
   end
 
