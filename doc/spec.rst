@@ -195,47 +195,48 @@ Resets).
 Loop stages
 -----------
 
-The carried record holds the tag, depth, both end normals and the sub-curve
-(233 bits), with the valid bit, stack count, tolerance (36 bits together) and
-half-width. The midpoint normal joins it at stage 11. The context number comes
-from the slot counter and is not carried. The table gives each stage's work,
-the carried bits and the stage's own registers, as counted in the RTL.
+The carried record holds the depth, both end normals and the sub-curve
+(228 bits) with the valid bit. The context's tag, stack count, tolerance and
+half-width are read from the context table at stage 14, and the midpoint normal
+joins at stage 16. The context number comes from the slot counter and is not
+carried. A 28-bit register that rotates with the slot counter mirrors each
+context's busy flag for the issue stage. The table gives each stage's work, the
+carried bits and the stage's own registers, as counted in the RTL.
 
 =====  ==========================================================  =======  =====
 Stage  Work                                                        Carried  Own
 =====  ==========================================================  =======  =====
-0      issue select, context record read, piece load               270      --
-1      midpoint direction P3+P2-P1-P0, else the chord, else N0     270      45
-2      magnitude, leading one, scale to 15 bits                    270      33
-3-4    squares of the scaled direction, their sum                  270      187
-5      square-root seed table (seed and its square)                270      103
-6-7    x times the squared seed; sine and cosine                   270      317
-8      seed times the Newton term; magnitude of the sine,          270      141
-       straight flag, reciprocal seed, 1 - cos
-9      Newton result; sine times the reciprocal seed               270      127
-10     scaled direction times the result; reciprocal Newton term   270      190
-11     midpoint normal; h(1-cos) and the chord's dot product       302      172
-12     reciprocal of the sine, k and g                             302      63
-13-14  g r and k r, shared by both sides; h N0 and h N3            302      410
-15     rounded and limited ``a``; h NM                             286      217
-16     a u0 for both sides; offset endpoints, midpoint             286      465
-17     computed control points, offset midpoints                   286      345
-18     chord midpoint, error terms                                 286      441
-19     control-point select (``ctl_sel``)                          286      356
-20     midpoint errors, rounded output coordinates                 286      292
+0      issue select, busy mirror                                   229      --
+1-9    carry only                                                  229      0
+10     midpoint direction, else the chord, else N0                 229      87
+11     magnitude, leading one, scale to 15 bits; chord . N3        229      55
+12     sum of squares; the three products of sine and cosine       229      185
+13     square-root seed and its square; sine, 1 - cos              229      158
+14     x times the squared seed; magnitude of the sine,            270      136
+       reciprocal seed, straight flag; context record read
+15     Newton step; sine times its seed; h(1 - cos)                270      123
+16     midpoint normal; reciprocal of the sine; g + k and g - k    302      65
+17     ``a`` of both sides; h N0, h N3, h NM                       286      155
+18     computed control points, offset endpoints, chord            286      345
+       midpoints, endpoint output coordinates
+19     control-point select (``ctl_sel``), error base              286      306
+20     midpoint errors, control-point output coordinates          286      272
 21     pass; decide inputs (room, depth limit, stack state)        266      225
 22     decide                                                      --       480
-23     halves, stack request, output word, piece completion        --       700
-24-27  stack read and capture, pop select, return to issue         --       230
+23     halves, stack request, output word, piece completion        --       673
+24-27  stack read and capture, pop select, return to issue         --       918
 =====  ==========================================================  =======  =====
 
-The offset endpoints are formed at stages 14 to 16, after the normals have
-waited in the carried record, which saves the registers that earlier endpoints
-would need. Every product is split over two stages at the wider operand. The
-seed table also stores the square of the seed, and the Newton terms, which
-always lie within about 510 LSB of one, are formed from a 10-bit difference.
-The decide stage only combines bits that stage 21 has registered, so that it
-keeps its slack reserve for the near-parallel test of the first ECO.
+Every product completes in one stage from registered operands. Work is placed
+as late as the loop allows, so that intermediate values ride as few stages as
+possible, and stages 1 to 9 only carry the record. The seed table also stores
+the square of the seed, and the Newton terms, which always lie within about 510
+LSB of one, are formed from a 10-bit difference. The sine and cosine come from
+the three products of the complex product of the conjugate of N0 and N3.
+Endpoints and control points carry a constant offset of half an output LSB,
+which takes the place of the output rounding adders. The decide stage only
+combines bits that stage 21 has registered, so that it keeps its slack reserve
+for the near-parallel test of the first ECO.
 
 Size
 ----
@@ -300,8 +301,9 @@ Steppings
 
 The A stepping ships without the two ECOs. Its decide stage and control-point
 select keep 1.0 ns of setup slack, the status bit 7 and the control bit 7 are
-reserved and read 0, and the offset start points of both sides are already
-registered at stage 18 for the line of the first ECO.
+reserved and read 0, and the rounded output coordinates of both sides' offset
+start points are registered at stage 18, where the first ECO's line takes its
+control point.
 
 The B stepping adds both ECOs, as the reference model's B stepping defines
 them:

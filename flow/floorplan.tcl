@@ -2,14 +2,14 @@
 
 source flow/setup.tcl
 
-# Size the outline from area. The 16 macros take 12 x 702.83 x 136.97 + 4 x 784.48 x 118.78 = 1.528 mm2. The first
-# synthesis of the whole RTL gave 1.810 mm2 of cells with 21,062 flops, and the scan swap adds 14.5 um2 a flop, so the
-# scan netlist holds 2.116 mm2. At 46% starting utilization the core is (1.528 + 2.116) / 0.46 = 7.92 mm2, which at
-# 1.3 : 1 is 3,209 x 2,468 um: 6,686 sites by 653 rows. The outline is provisional until RTL freeze.
+# Size the outline from area. The 16 macros take 12 x 702.83 x 136.97 + 4 x 784.48 x 118.78 = 1.528 mm2. Synthesis
+# run s3 gave 1.530 mm2 of cells with 17,054 flops, and the scan swap adds 14.5 um2 a flop, so the scan netlist holds
+# 1.777 mm2. At 46% starting utilization the core is (1.528 + 1.777) / 0.46 = 7.18 mm2, which at 1.3 : 1 is
+# 3,056 x 2,351 um: 6,367 sites by 622 rows. The outline is provisional until RTL freeze.
 set site 0.48
 set row 3.78
-set core_width [expr {6686 * $site}]
-set core_height [expr {653 * $row}]
+set core_width [expr {6367 * $site}]
+set core_height [expr {622 * $row}]
 
 # Leave a margin of whole sites and rows between die and core for the pins
 set margin_x [expr {32 * $site}]

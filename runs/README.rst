@@ -59,3 +59,43 @@ row stands beside this table.
      - not run
      - as p1
      - as p1
+   * - s3
+     - loop and analysis reduced
+     - synthesis
+     - +0.01 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 89,423
+     - 1.530
+   * - p2
+     - as s3, outline of s2
+     - placement with repair
+     - +0.224
+     - 0
+     - not run
+     - 0.099 (placer)
+     - not run
+     - as s3 with ties and buffers
+     - --
+   * - p3
+     - as s3, outline from s3
+     - placement with repair
+     - +0.117
+     - 0
+     - not run
+     - 0.099 (placer)
+     - not run
+     - as s3 with ties and buffers
+     - --
+   * - g2
+     - as s3
+     - global route of p3
+     - -0.302
+     - -0.818
+     - not run
+     - 1,285 tracks
+     - not run
+     - as p3
+     - as p3

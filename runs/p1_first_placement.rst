@@ -25,4 +25,4 @@ stack macros (6.23 ns of 6.38 ns). The placed design is within the 5% of the
 period that the trial asks for, and the decide reserve is kept.
 
 Not run at this stage: clock tree, hold, routing and the sign-off timing with
-extracted parasitics. The picture is ``p1_place.png``.
+extracted parasitics. The picture of this run was replaced by that of p3.
