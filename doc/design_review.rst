@@ -26,7 +26,8 @@ First review
      - The loop and the stack carry coordinates with 8 fraction bits. Only the
        output word is rounded and saturated.
      - Model tests against exact arithmetic on arcs of radius 60, 150 and
-       400 px and on needles at 1/8 and 1/16 px; bench run ``precision``.
+       400 px and on needles at 1/8 and 1/16 px pass (worst 0.036 px at
+       1/16, none at the depth limit); bench run ``shapes`` passes.
    * - DR-2
      - high
      - Curve analysis at 40 cycles a cubic starves the loop (0.375 tests a
@@ -34,22 +35,25 @@ First review
      - Only the square root and the quotients share one multiplier pair. The
        analysis is pipelined across curves within 16 cycles a cubic and 8 a
        quadratic, with an eight-entry piece queue.
-     - Bench runs ``workload`` and ``arcs`` print tests a cycle and
-       empty-issue cycles.
+     - Bench run ``workload``: 0.8325 tests a cycle at 24 contexts, 0.971 of
+       capacity, passes the goal. Run ``arcs``: 0.637 (0.743 of capacity),
+       which the model's schedule estimate reproduces exactly; 758 of its
+       2,169 empty issue cycles are in the tail. Open: the rest.
    * - DR-3
      - high
      - A pass that turns into a replay has no issue source, so its quads are
        lost.
      - The return path carries the whole sub-curve with its normals and depth
        on a replay.
-     - Bench run ``credit`` withholds credits for 2,000 cycles in mid-workload.
+     - Bench run ``credit`` withholds credits for 2,000 cycles in
+       mid-workload; passes.
    * - DR-4
      - high
      - A core reset alone with words uncredited either overruns the rasterizer
        or deadlocks.
      - ``out_link_up``, a credit counter that starts at zero, and credits
        returned only after the link rises (see also R2-1).
-     - Bench run ``core_reset``.
+     - Bench run ``core_reset``; passes.
    * - DR-5
      - high
      - B stepping: a one-cycle overflow pulse into a two-flop synchronizer on
@@ -66,27 +70,33 @@ First review
      - Below 1/16 px the next control-point difference gives the direction.
        Each piece's normal follows its own direction, so the normals flip
        across a cusp.
-     - Model tests; bench case ``cusp`` in run ``precision``.
+     - Model tests and bench case ``cusp`` in run ``shapes``; pass.
    * - DR-7
      - high
      - ECO 1 on the raw cross product of the end tangents accepts the
        tangents (64, 0) and (64, 0.75).
      - The control point is built from the unit end normals, so its
        denominator is the sine, which ECO 1 compares against 1/64.
-     - Model case ``nearpar`` in the A stepping now, the B stepping later.
+     - Bench case ``nearpar`` in run ``shapes`` passes in the A stepping.
+       The B stepping is modelled, not built.
    * - DR-8
      - high
      - About two dozen multipliers and 8,100 loop flop bits give 45,000 to
        57,000 cells, not 31,000.
      - Cells counted at the first synthesis, ``CONTEXTS`` set, and the
        planned size corrected in the specification if still off.
-     - First synthesis by unit, in the specification's size section.
+     - First synthesis 102,734 cells at 28 contexts; reduced to 89,423
+       (run s3) with results unchanged. The specification's size section
+       corrects the planned size.
    * - DR-9
      - medium
      - A straight tick divides by a zero sine and takes 63 tests.
      - The control point is the chord midpoint where the sine is small (see
        also R2-2).
-     - Model tests and bench case ``ticks``: one test and one quad each.
+     - Model tests and bench case ``ticks``: one test and one quad each;
+       pass. Collinear cubics with unevenly spaced control points take 7 to
+       31 tests, because the midpoint test is parametric; listed, not
+       changed.
    * - DR-10
      - medium
      - The locked cell ceiling of 62,000 admits a synthesis of 93,000 cells.
@@ -114,7 +124,8 @@ Second review
      - The rasterizer returns no credit while the link is down, then one for
        each entry that is free when the link rises, then one for each entry it
        frees.
-     - Bench run ``core_reset`` with a rasterizer holding unread words.
+     - Bench run ``core_reset`` with a rasterizer holding unread words;
+       passes. Fixed.
    * - R2-2
      - high
      - A nearly straight quadratic with a sine of 1/16384 puts the control
@@ -123,7 +134,7 @@ Second review
      - The chord-midpoint rule applies wherever the sine is below 1/16, where
        endpoint rounding could move the midpoint by more than a quarter of the
        tolerance. The tolerance test stays.
-     - Model test and bench case ``nearstraight``.
+     - Model test and bench case ``nearstraight`` pass. Fixed.
    * - R2-3
      - high
      - An asynchronous reset assertion changes flops that feed logic which
@@ -132,7 +143,8 @@ Second review
        they clear. The other domain's copy clears its half of each crossing
        synchronously, and the port controls change only at clock edges.
      - Bench run ``resets`` asserts each reset at random points in a cycle
-       and checks that the ports change only at their clock's edges.
+       and checks that the ports change only at their clock's edges;
+       passes. Fixed.
    * - R2-4
      - medium
      - With both ECOs, every straight segment longer than about 64 px sets the
@@ -141,11 +153,13 @@ Second review
      - In the B stepping the tolerance test of a near-parallel piece uses the
        chord midpoint, the emitted word uses the start point, and the flag
        comes only from that test.
-     - Model test of the B stepping on a 200 px straight segment.
+     - Model test of the B stepping on a 200 px straight segment passes.
+       The B stepping is not built yet. A 7 px 45-degree collinear tick
+       still sets the flag in the model: open.
    * - R2-5
      - high
      - With 512 tags, a path can still be emitting when its tag is given to a
        new path, and the rasterizer merges the two.
      - 32 tags, each with a count of outstanding pieces. A new path waits until
        its tag's previous path has written its last word.
-     - Bench case ``tagwrap`` in run ``fifos``.
+     - Bench case ``tagwrap`` in run ``fifos`` passes. Fixed.

@@ -262,18 +262,37 @@ total                102,734    102,503      21,230
 ``CONTEXTS`` moves the count by only 231 cells over its range, since the loop's
 registers belong to its 28 stages and not to its contexts. It is set to 24, the
 value nearest the planned size. With 24 contexts the loop completes at most
-24/28 tests a cycle. The planned size is corrected to the measured count, and
-the cell area of 1.81 mm2 (2.12 mm2 with scan flops) sets the outline. The
-count is above the sign-off ceiling of 93,000 logic cells, so the area of curve
-analysis and of the loop is being reduced without a change to any result.
+24/28 tests a cycle.
+
+That count was above the sign-off ceiling of 93,000 logic cells. Curve
+analysis and the loop were then reworked with every result unchanged (run s3).
+
+=================  =========  =========
+Unit               Cells      Flops
+=================  =========  =========
+seg_intake               623        331
+curve_analysis        28,985      4,721
+context_table          4,342      1,208
+fit_loop              53,788      9,834
+subdiv_stack             357        229
+out_link                 812        456
+ring_node                468        267
+top level                 48          8
+total                 89,423     17,054
+=================  =========  =========
+
+The planned size is corrected to this count, about 86,600 logic cells and
+2,800 buffers, with 1.530 mm2 of cells (1.777 mm2 with scan flops). The loop's
+27 products, which the kit builds without a full-adder cell, and its 8,000
+carried bits make up most of it.
 
 Floorplan
 ---------
 
 The outline is a landscape rectangle of 1.3 to 1 at 46% starting utilization,
 counted as the cell area of the scan netlist plus the macro area over the core.
-With 2.116 mm2 of cells and 1.528 mm2 of macros the core is 7.92 mm2, or
-3,209 by 2,468 um. This outline is provisional until RTL freeze.
+With 1.777 mm2 of cells and 1.528 mm2 of macros the core is 7.18 mm2, or
+3,056 by 2,351 um. This outline is provisional until RTL freeze.
 
 ================  ============================================================
 Region            Contents
@@ -292,7 +311,8 @@ north edge        ``clk`` and ``rst_n`` at the centre
 Each macro has its pins on its bottom edge. Macros alternate between MX and R0
 so that pairs face each other across a shared channel of 60 um, and a single
 pin edge faces a channel of 40 um. The channels carry soft placement
-blockages. Signals route on Metal2 to Metal5. The grid has Metal1 rails,
+blockages. The four stack macros are read or written as one word in every
+cycle, so each faces a channel of its own. Signals route on Metal2 to Metal5. The grid has Metal1 rails,
 Metal5 straps east to west over the rows and across the macros' Metal4 supply
 pins, and TopMetal1 straps north to south, which are the block's supply pins.
 
