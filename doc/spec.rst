@@ -51,7 +51,7 @@ tolerance          u16, 8 frac     0 to 255.996 px
 Arithmetic
 ----------
 
-The reference model (``model/stroker_model/arith.py``) defines every result of
+The arithmetic module of the reference model defines every result of
 curve analysis and of the fit loop to the bit. The RTL must give the same
 results. The rules below summarize it.
 
@@ -168,6 +168,35 @@ into k quads takes 2k-1 tests. Curve analysis delivers a cubic's pieces within
 average more than 16 tests a cubic and 8 a quadratic. A stream of straight
 ticks costs one test a piece and is bound by curve analysis at one tick every
 8 cycles (quadratics) or 16 cycles (cubics).
+
+Workload
+--------
+
+The throughput figure comes from strokes of gauge artwork: 36 gauges, each
+drawn face first and then its pointer, with radii of 100 to 400 px, half-widths
+of 1 to 6 px and a tolerance of 1/16 px. The reference model gives the tests of
+each element.
+
+=====================================  ======  ======  ==============
+Element                                Curves  Tests   Tests a curve
+=====================================  ======  ======  ==============
+dial track, three cubic arcs              108   4,342            40.2
+zone arcs                                  55   2,003            36.4
+bezel rings, two of four cubics           288  12,184            42.3
+needle outline, two quadratics, cubic     108     756             7.0
+hub circle                                144   1,008             7.0
+total                                     703  20,293            28.9
+=====================================  ======  ======  ==============
+
+The 631 cubics average 31.4 tests and the 72 quadratics 7.0, so curve analysis
+needs about 0.53 of its cycles for each test and does not limit the loop. The
+order matters: with every face first and every pointer last, the short needle
+pieces at the end leave the loop waiting for curve analysis, and the model's
+schedule estimate falls from 0.960 to 0.926 tests a cycle at 28 contexts.
+
+A throughput ratio of ``tests_per_cycle * 28 / min(contexts, 28)`` of at least
+0.95 is required on this workload. With 24 contexts the testbench measures
+0.8325 tests a cycle, a ratio of 0.971.
 
 Clocks and resets
 -----------------
