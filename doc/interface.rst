@@ -130,6 +130,42 @@ carries the path end flag. Since the output buffer keeps its order, the
 rasterizer always sees a path's path end word before any word of a later path
 with the same tag.
 
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+===============================  =============================================
+Resource                         Outcome
+===============================  =============================================
+subdivision stack port           At most one access a cycle: a push of the
+                                 right half after a split, or a pop after an
+                                 accept, both from the decide stage of one
+                                 context. New pieces never use the stack.
+two-port FIFO addresses          The intake and output FIFOs never read an
+                                 address in the cycle in which it is written.
+                                 A word written in a cycle is readable from
+                                 the next.
+output FIFO full                 A pass whose word would find no room,
+                                 counting the words already on their way,
+                                 becomes a replay. Nothing is lost and order
+                                 within its context is kept.
+order within a context           Words of a piece leave in order along the
+                                 curve, and a context's pieces in the order
+                                 of the segments.
+order between contexts           Free. Pieces are handed to contexts in
+                                 segment order, but their words interleave.
+path tag count                   A piece entering the queue and a piece
+                                 completing in the same cycle under one tag
+                                 leave its count unchanged.
+path completion                  The word that completes the last
+                                 outstanding piece of a closed path carries
+                                 path end. A new path waits for its tag.
+context record                   A context is loaded only at its own issue
+                                 slot and updated only 23 stages later, so
+                                 the two writes never name one context.
+CONTROL writes                   Merged while a transfer is under way, as
+                                 below.
+===============================  =============================================
+
 Register ring
 -------------
 
