@@ -191,7 +191,7 @@ foreach channel $channels {
 }
 puts "floorplan: [llength $channels] channels under soft blockages"
 
-# Spare-cell islands, beside the decide stage and the ring node, come here once the decide stage has a place
+# Spare-cell islands are placed after global placement, once the decide stage and the ring node have a place
 
 # Place the intake pins on the west edge beside the intake column
 set intake_top [expr {$core_y0 + $intake_y + [column_height $intake_macros]}]

@@ -12,6 +12,116 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # Place the cells for timing and routes
 global_placement -timing_driven -routability_driven -density 0.60
 
+# Find the centre of the placed instances whose names match a pattern, in database units
+proc centroid {pattern} {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set box [$inst getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {!$count} {
+        error "place: no instance matches $pattern"
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Build an island of spare gates and scan flops beside the instances that match a pattern. Gate inputs and flop data
+# are tied low and flop resets high. The flops clock from the port's own net, so that the tree builder takes them as
+# sinks, and the stitching puts them on the chains. The gates are dont_touch, the flops not, because the tree builder
+# stops at a dont_touch sink.
+proc add_spare_island {name pattern clock_port flops} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set prefix spare_$name
+
+    # Gates
+    set gates {}
+    set cells {}
+    set tied {}
+    foreach {kind count} {nand2 8 nor2 8 inv 8 mux2 4 xor2 4} {
+        for {set i 0} {$i < $count} {incr i} {
+            set gate [odb::dbInst_create $block [$db findMaster sg13g2_${kind}_1] ${prefix}_${kind}_$i]
+            foreach iterm [$gate getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend tied $iterm
+                }
+            }
+            lappend gates [$gate getName]
+            lappend cells $gate
+        }
+    }
+
+    # Scan flops
+    set clock [[$block findBTerm $clock_port] getNet]
+    set scan_en [[$block findBTerm scan_en] getNet]
+    set high [odb::dbNet_create $block ${prefix}_high]
+    set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${prefix}_tiehi]
+    [$tie_high findITerm L_HI] connect $high
+    lappend cells $tie_high
+    for {set i 0} {$i < $flops} {incr i} {
+        set flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] ${prefix}_flop_$i]
+        set q [odb::dbNet_create $block ${prefix}_flop_${i}_q]
+        [$flop findITerm CLK] connect $clock
+        [$flop findITerm RESET_B] connect $high
+        [$flop findITerm SCE] connect $scan_en
+        [$flop findITerm Q] connect $q
+        [$flop findITerm SCD] connect $q
+        lappend tied [$flop findITerm D]
+        lappend cells $flop
+    }
+
+    # Tie the gate inputs and flop data low, eight pins to a tie cell. Repair leaves the ties of dont_touch pins
+    # as they are, so one tie for the whole island would keep all 60 gate inputs.
+    for {set i 0} {$i < [llength $tied]} {incr i 8} {
+        set index [expr {$i / 8}]
+        set low [odb::dbNet_create $block ${prefix}_low_$index]
+        set tie_low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tielo_$index]
+        [$tie_low findITerm L_LO] connect $low
+        foreach iterm [lrange $tied $i [expr {$i + 7}]] {
+            $iterm connect $low
+        }
+        lappend cells $tie_low
+    }
+    set_dont_touch [get_cells $gates]
+
+    # Lay the cells in rows about 40 um wide, centred on the target, for detailed placement to legalize
+    set row [lindex [$block getRows] 0]
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    set core [$block getCoreArea]
+    set span [ord::microns_to_dbu 40]
+    set width 0
+    foreach cell $cells {
+        incr width [[$cell getMaster] getWidth]
+    }
+    set rows [expr {int(ceil(double($width) / $span))}]
+    lassign [centroid $pattern] target_x target_y
+    set x0 [expr {[$core xMin] + round(($target_x - $span / 2 - [$core xMin]) / double($site_width)) * $site_width}]
+    set y [expr {[$core yMin] + round(($target_y - $rows * $row_height / 2 - [$core yMin]) / double($row_height)) * $row_height}]
+    set x $x0
+    foreach cell $cells {
+        set cell_width [[$cell getMaster] getWidth]
+        if {$x + $cell_width > $x0 + $span} {
+            set x $x0
+            incr y $row_height
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr x $cell_width
+    }
+    puts [format "place: %s island of %d gates and %d flops on %s beside %s at (%.1f, %.1f)" $name [llength $gates] \
+        $flops $clock_port $pattern [ord::dbu_to_microns $target_x] [ord::dbu_to_microns $target_y]]
+}
+
+# Add the spare islands at the decide stage and the ring node
+add_spare_island decide u_loop.*decide* clk 8
+add_spare_island ring u_ring.* ring_clk 4
+
 # Stitch the scan chains by location
 stitch_scan_chains 8
 

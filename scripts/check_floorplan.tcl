@@ -220,6 +220,80 @@ foreach net [$block getNets] {
     }
 }
 
+# Check the spare islands: all gates and flops present, the gates dont_touch, the flops free and on their own
+# clock, and every cell near the centre of the instances it serves
+set spare_reach 50.0
+set spare_gates 32
+set spare_islands {
+    decide u_loop.*decide* clk 8
+    ring u_ring.* ring_clk 4
+}
+
+proc centre {insts} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+foreach {name pattern clock flop_count} $spare_islands {
+    set targets {}
+    set gates {}
+    set spare_flops {}
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match $pattern $inst_name]} {
+            lappend targets $inst
+        } elseif {![string match spare_${name}_* $inst_name] || [string match sg13g2_tie* $master]} {
+            continue
+        } elseif {[string match sg13g2_sdf* $master]} {
+            lappend spare_flops $inst
+        } else {
+            lappend gates $inst
+        }
+    }
+    if {![llength $targets]} {
+        fault "no instance matches $pattern"
+        continue
+    }
+    if {[llength $gates] != $spare_gates || [llength $spare_flops] != $flop_count} {
+        fault "$name island holds [llength $gates] gates and [llength $spare_flops] flops, not $spare_gates and $flop_count"
+    }
+    if {![llength $gates] && ![llength $spare_flops]} continue
+    foreach inst $gates {
+        if {![$inst isDoNotTouch]} {
+            fault "[$inst getName] is not dont_touch"
+        }
+    }
+    foreach inst $spare_flops {
+        if {[$inst isDoNotTouch]} {
+            fault "[$inst getName] is dont_touch, which stops the tree builder"
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [$net getName] ne $clock} {
+            fault "[$inst getName] is not clocked from $clock"
+        }
+    }
+    lassign [centre $targets] target_x target_y
+    lassign [centre [concat $gates $spare_flops]] island_x island_y
+    set farthest 0.0
+    foreach inst [concat $gates $spare_flops] {
+        lassign [centre [list $inst]] x y
+        set farthest [expr {max($farthest, hypot($x - $target_x, $y - $target_y))}]
+    }
+    puts [format "check_floorplan: %s island at (%s, %s), %s um from %s at (%s, %s), farthest cell %s um" $name \
+        [um $island_x] [um $island_y] [um [expr {hypot($island_x - $target_x, $island_y - $target_y)}]] $pattern \
+        [um $target_x] [um $target_y] [um $farthest]]
+    if {$farthest > $spare_reach * $dbu} {
+        fault "$name island reaches [um $farthest] um from $pattern, over $spare_reach um"
+    }
+}
+
 # Check scan: every flop a scan flop, and the chains stitched and balanced
 puts "check_floorplan: $flops scan flops, $plain_flops plain flops"
 if {$plain_flops} {
