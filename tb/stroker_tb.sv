@@ -24,10 +24,14 @@ module stroker_tb;
   localparam int RESET_CLK_CYCLES = 8;
   localparam int RESET_RING_CYCLES = 4;
 
-  // Ring byte annotations
-  localparam logic [1:0] RING_EXACT = 2'd0;
-  localparam logic [1:0] RING_CAPTURE = 2'd1;
-  localparam logic [1:0] RING_SHORT_HEADER = 2'd2;
+  // What the ring node must do with a byte it sampled
+  localparam logic [2:0] RING_PASS = 3'd0;
+  localparam logic [2:0] RING_CAPTURE = 3'd1;
+  localparam logic [2:0] RING_DROP = 3'd2;
+  localparam logic [2:0] RING_EITHER = 3'd3;
+  localparam logic [2:0] RING_FREE = 3'd4;
+
+  // Ring bytes that the master marks for the reset sweeps
   localparam logic [1:0] ROLE_OTHER = 2'd0;
   localparam logic [1:0] ROLE_HEADER = 2'd1;
   localparam logic [1:0] ROLE_DATA = 2'd2;
@@ -219,6 +223,7 @@ module stroker_tb;
   bit judge = 0;
   int core_reset_edges = 0;
   int ring_reset_edges = 0;
+  longint core_release_edge = -100;
 
   // Check that outputs change only at their own clock's rising edge
   always @(seg_ready or out_valid or out_link_up or out_data)
@@ -237,6 +242,17 @@ module stroker_tb;
     if (core_reset_edges >= RESET_CLK_CYCLES && (seg_ready || out_valid || out_link_up))
       fail($sformatf("core in reset for %0d edges but seg_ready %b, out_valid %b, out_link_up %b",
                      core_reset_edges, seg_ready, out_valid, out_link_up));
+  end
+
+  // Check the edges at which the core ports reopen. A value seen at an edge was set at the edge before, so
+  // seg_ready set at the third edge is first seen at the fourth, and out_link_up set at the fourth at the fifth.
+  always @(posedge clk) begin
+    if (rst_n && clk_cycle - core_release_edge <= 3 && seg_ready)
+      fail($sformatf("seg_ready high %0d edges after rst_n rose", clk_cycle - core_release_edge - 1));
+    if (rst_n && clk_cycle - core_release_edge <= 4 && out_link_up)
+      fail($sformatf("out_link_up high %0d edges after rst_n rose", clk_cycle - core_release_edge - 1));
+    if (rst_n && clk_cycle - core_release_edge == 5 && !out_link_up)
+      fail("out_link_up did not rise at the fourth edge after rst_n rose");
   end
 
   always @(posedge ring_clk) begin
@@ -730,99 +746,116 @@ module stroker_tb;
 
   // Ring master and forwarding monitor
 
-  // Bench-side notes that travel with each byte driven on the ring
-  logic [7:0] ring_expect_data = '0;
-  logic [1:0] ring_expect_kind = RING_EXACT;
-  logic [1:0] ring_expect_role = ROLE_OTHER;
+  logic [1:0] ring_role = ROLE_OTHER;
   bit ring_idle_random = 1;
   bit ring_busy = 0;
+  longint ring_release_edge = 0;
 
-  // Input samples of the last two edges
+  // Bytes sampled at the last two edges, with what the node must do with each
   logic first_valid = 0;
   logic [7:0] first_data = '0;
   logic [7:0] first_expect = '0;
-  logic [1:0] first_kind = '0;
-  bit first_blind = 0;
+  logic [2:0] first_kind = RING_PASS;
   logic second_valid = 0;
   logic [7:0] second_data = '0;
   logic [7:0] second_expect = '0;
-  logic [1:0] second_kind = '0;
-  bit second_blind = 0;
-  int ring_blind_left = RESET_RING_CYCLES;
+  logic [2:0] second_kind = RING_PASS;
+
+  // Frame that the node is receiving
+  logic previous_valid = 0;
+  bit frame_taken = 0;
+  int frame_position = 0;
+  logic [7:0] frame_header = '0;
+  logic [2:0] byte_kind = RING_PASS;
+  logic [7:0] byte_expect = '0;
+
   logic [7:0] ring_captures [$];
   longint ring_header_samples = 0;
   longint ring_data_samples = 0;
-  longint ring_relaxed_bytes = 0;
-  bit ring_blind = 1;
-  bit ring_relaxed = 0;
-  bit ring_good = 0;
 
   function automatic logic [7:0] hop_less_one(input logic [7:0] header);
     return {header[7], header[6:0] - 7'd1};
   endfunction
 
-  // Check each output byte against the input byte sampled two edges earlier
+  // Check each output byte against the byte sampled two edges earlier
   always @(posedge ring_clk) begin
-    ring_blind = !ring_rst_n || ring_blind_left > 0;
     if (judge) begin
-      if (second_valid) begin
-        ring_relaxed = ring_blind || second_blind;
-        if (!ring_out_valid) begin
-          if (!ring_relaxed) fail($sformatf("ring byte %h was not passed on two cycles later", second_data));
-        end else begin
-          ring_good = second_kind == RING_CAPTURE || ring_out_data == second_expect ||
-                      (second_kind == RING_SHORT_HEADER && ring_out_data == second_data);
-          if (ring_relaxed) begin
-            ring_relaxed_bytes++;
-            if (ring_out_data == second_data || ring_out_data == hop_less_one(second_data)) ring_good = 1;
-          end
-          if (!ring_good)
-            fail($sformatf("ring byte %h left as %h, expected %h", second_data, ring_out_data, second_expect));
-          if (second_kind == RING_CAPTURE) ring_captures.push_back(ring_out_data);
-        end
-      end else if (ring_out_valid) begin
-        fail($sformatf("ring byte %h left with no byte arriving two cycles earlier", ring_out_data));
+      if (!second_valid) begin
+        if (ring_out_valid) fail($sformatf("ring byte %h left with no byte arriving two cycles earlier", ring_out_data));
+      end else begin
+        case (second_kind)
+          RING_DROP:
+            if (ring_out_valid) fail($sformatf("ring byte %h arrived before the node reopened and was passed on", second_data));
+          RING_PASS:
+            if (!ring_out_valid || ring_out_data != second_expect)
+              fail($sformatf("ring byte %h left as %h (valid %b), expected %h two cycles later", second_data, ring_out_data,
+                             ring_out_valid, second_expect));
+          RING_CAPTURE:
+            if (!ring_out_valid) fail("the data byte of a read was not passed on");
+            else ring_captures.push_back(ring_out_data);
+          default: ;
+        endcase
       end
     end
 
+    // A reset that arrives while a byte travels may drop it
+    if (!ring_rst_n) begin
+      if (first_kind == RING_PASS || first_kind == RING_CAPTURE) first_kind = RING_EITHER;
+      if (second_kind == RING_PASS || second_kind == RING_CAPTURE) second_kind = RING_EITHER;
+    end
     second_valid = first_valid;
     second_data = first_data;
     second_expect = first_expect;
     second_kind = first_kind;
-    second_blind = first_blind;
+
+    // Work out what the node does with the byte arriving now. It takes bytes from the third edge after its
+    // reset, and the rest of a frame whose start it did not take is left unchecked.
+    byte_expect = ring_in_data;
+    if (!ring_rst_n) begin
+      byte_kind = RING_EITHER;
+      frame_taken = 0;
+    end else if (ring_cycle - ring_release_edge < 3) begin
+      byte_kind = RING_DROP;
+      frame_taken = 0;
+    end else if (!previous_valid) begin
+      frame_taken = 1;
+      frame_position = 0;
+      frame_header = ring_in_data;
+      byte_kind = RING_PASS;
+      byte_expect = hop_less_one(ring_in_data);
+    end else if (!frame_taken) begin
+      byte_kind = RING_FREE;
+    end else begin
+      frame_position++;
+      byte_kind = frame_position == 2 && frame_header[6:0] == 7'd0 && !frame_header[7] ? RING_CAPTURE : RING_PASS;
+    end
+    if (!ring_in_valid) frame_taken = 0;
+    previous_valid = ring_in_valid;
     first_valid = ring_in_valid;
     first_data = ring_in_data;
-    first_expect = ring_expect_data;
-    first_kind = ring_expect_kind;
-    first_blind = ring_blind;
-    if (ring_in_valid && ring_expect_role == ROLE_HEADER) ring_header_samples++;
-    if (ring_in_valid && ring_expect_role == ROLE_DATA) ring_data_samples++;
-
-    if (!ring_rst_n) ring_blind_left = RESET_RING_CYCLES;
-    else if (ring_blind_left > 0) ring_blind_left--;
+    first_expect = byte_expect;
+    first_kind = byte_kind;
+    if (ring_in_valid && ring_role == ROLE_HEADER) ring_header_samples++;
+    if (ring_in_valid && ring_role == ROLE_DATA) ring_data_samples++;
   end
 
-  // Drive one frame of length bytes, then one idle cycle
+  // Drive one frame of length bytes, then one idle cycle. Bytes change 1 ns after the edge, so every simulator
+  // samples them at the next edge.
   task automatic ring_send(input logic [47:0] frame, input int length);
-    logic [7:0] header = frame[7:0];
-    bit taken = length >= 3 && header[6:0] == 7'd0;
     if (ring_busy) fail("two threads drove the ring at once");
     ring_busy = 1;
     for (int i = 0; i < length; i++) begin
-      logic [7:0] value = frame[8*i +: 8];
       @(posedge ring_clk);
-      ring_in_valid <= 1'b1;
-      ring_in_data <= value;
-      ring_expect_data <= (i == 0) ? hop_less_one(value) : value;
-      ring_expect_kind <= (i == 0 && length < 3) ? RING_SHORT_HEADER :
-                          (i == 2 && taken && !header[7]) ? RING_CAPTURE : RING_EXACT;
-      ring_expect_role <= (i == 0) ? ROLE_HEADER : (i == 2) ? ROLE_DATA : ROLE_OTHER;
+      #(1.0);
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[8*i +: 8];
+      ring_role = (i == 0) ? ROLE_HEADER : (i == 2) ? ROLE_DATA : ROLE_OTHER;
     end
     @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= ring_idle_random ? 8'(stim_random()) : 8'h00;
-    ring_expect_kind <= RING_EXACT;
-    ring_expect_role <= ROLE_OTHER;
+    #(1.0);
+    ring_in_valid = 1'b0;
+    ring_in_data = ring_idle_random ? 8'(stim_random()) : 8'h00;
+    ring_role = ROLE_OTHER;
     ring_busy = 0;
   endtask
 
@@ -889,6 +922,8 @@ module stroker_tb;
     wait_snapshot(arrived);
     if (!arrived) fail("SNAPSHOT still reads 1 after 40 polls");
     read_snapshot_registers();
+    if (snap_status[0] && snap_status[3:2] != 2'b11)
+      fail($sformatf("STATUS %h shows the design idle with a buffer holding words", snap_status));
   endtask
 
   // Check TESTS against the model. CYCLES runs from an issue after the first intake word to a decision before the
@@ -910,8 +945,9 @@ module stroker_tb;
       fail($sformatf("%s: STATUS reads %h with the design drained and the link up", where, snap_status));
   endtask
 
+  // Wait until a frame sent next arrives at the third edge after the ring reset or later
   task automatic wait_ring_ready();
-    while (!ring_rst_n || ring_blind_left > 0) @(posedge ring_clk);
+    while (!ring_rst_n || ring_cycle < ring_release_edge + 1) @(posedge ring_clk);
   endtask
 
   // Resets
@@ -980,6 +1016,7 @@ module stroker_tb;
       tests_expected = 0;
       parameters_sent = 0;
       rst_n = 1'b1;
+      core_release_edge = clk_cycle;
       release_clk = clk_cycle;
       counters_clk = clk_cycle;
       first_transfer_clk = -1;
@@ -987,6 +1024,7 @@ module stroker_tb;
     end
     if (ring_in_reset) begin
       ring_rst_n = 1'b1;
+      ring_release_edge = ring_cycle;
       ring_in_reset = 0;
     end
   endtask
@@ -1010,8 +1048,10 @@ module stroker_tb;
     wait_ring(RESET_RING_CYCLES + 1);
     move_to(PLACE_RANDOM, ring_period);
     ring_rst_n = 1'b1;
+    ring_release_edge = ring_cycle;
     move_to(PLACE_RANDOM, clk_period);
     rst_n = 1'b1;
+    core_release_edge = clk_cycle;
     wait_link_up();
     wait_ring_ready();
     wait_ring(2);
@@ -1176,19 +1216,10 @@ module stroker_tb;
     release_resets(1);
   endtask
 
-  // Read a register in the first ring cycle after a ring reset. The node may still be in reset for the first
-  // bytes, so the frame may come back whole, as a short frame passed on, or not at all.
-  longint early_reads_taken = 0;
-  longint early_reads = 0;
-
+  // Read a register in the first ring cycle in which the node takes bytes again
   task automatic early_ring_read();
-    logic [7:0] value;
-    bit ok;
-    ring_read(REG_CONTEXTS, value, ok);
-    early_reads++;
-    if (ok && value == contexts) early_reads_taken++;
-    else if (ok && value != 8'h00 && value != 8'h7f)
-      fail($sformatf("CONTEXTS read in the first cycle after a ring reset returned %h", value));
+    wait_ring_ready();
+    expect_register(REG_CONTEXTS, contexts, "first frame after the ring reset");
   endtask
 
   // Send a short case and check that it comes out, from the first cycle after a reset
@@ -1267,7 +1298,9 @@ module stroker_tb;
     wait_ring(2);
     ring_write(REG_CONTROL, 8'h00);
     release_resets(0);
-    wait_ring_ready();
+
+    // Send a lone byte that arrives at the second edge after the reset, which the node must drop
+    ring_send({40'h0, 8'h81}, 1);
     expect_register(REG_CONTROL, 8'h01, "CONTROL after a write during the ring reset");
 
     // Core reset in each clk cycle of the CONTROL exchange; the core must ask for the word again
@@ -1375,8 +1408,6 @@ module stroker_tb;
         check_tests($sformatf("snapshot after a %s reset in exchange cycle %0d", names[kind], cycle));
       end
     end
-    note($sformatf("%0d of %0d reads sent in the first ring cycle after a ring reset were taken", early_reads_taken,
-                   early_reads));
   endtask
 
   task automatic test_ring();
@@ -1522,10 +1553,42 @@ module stroker_tb;
     wait_ring(10);
     take_snapshot();
     check_tests("CONTROL written after CLEAR");
+
+    // Send CONTROL writes one idle cycle apart, so that they may be merged. The core must end with the latest word
+    // and the counters must be cleared.
+    note("CONTROL writes close together");
+    ring_write(REG_CONTROL, 8'h02);
+    ring_write(REG_CONTROL, 8'h01);
+    wait_ring(10);
+    tests_expected = 0;
+    counters_clk = clk_cycle;
+    first_transfer_clk = -1;
+    take_snapshot();
+    check_tests("CLEAR among close CONTROL writes");
+    run_paths(4, 0, 1);
+    ring_write(REG_CONTROL, 8'h01);
+    ring_write(REG_CONTROL, 8'h00);
+    wait_ring(10);
+    expect_register(REG_CONTROL, 8'h00, "CONTROL after close writes");
+    begin
+      longint received_before = raster_received;
+      start_case(2, 0);
+      wait_clk(400);
+      if (raster_received != received_before) fail("words came out after close CONTROL writes ending with RUN at 0");
+      ring_write(REG_CONTROL, 8'h01);
+      sb_wait_done(timeout_for(sent_tests));
+    end
+
+    note("SNAPSHOT written twice");
+    ring_write(REG_SNAPSHOT, 8'h01);
+    take_snapshot();
+    check_tests("second of two close snapshots");
+    check_drained_status("second of two close snapshots");
   endtask
 
   task automatic test_fifos();
     int paths;
+    longint received_start;
     longint last_taken;
     longint quiet;
     raster_steady();
@@ -1563,6 +1626,7 @@ module stroker_tb;
 
     note("output buffer full while credits are withheld");
     paths = paths_for_words(1200);
+    received_start = raster_received;
     start_case(paths, 0);
     wait (raster_received >= 50);
     raster_hold = 1;
@@ -1571,9 +1635,9 @@ module stroker_tb;
     if (snap_status[3]) fail($sformatf("STATUS %h shows the output buffer empty while credits are withheld", snap_status));
 
     // More words remain than the output buffer and the rasterizer can hold, so the loop still has work
-    if (words_of_paths(paths) - raster_received > 256 + raster_depth && snap_status[0])
+    if (words_of_paths(paths) - (raster_received - received_start) > 256 + raster_depth && snap_status[0])
       fail($sformatf("STATUS %h shows the design idle with %0d words still to come", snap_status,
-                     words_of_paths(paths) - raster_received));
+                     words_of_paths(paths) - (raster_received - received_start)));
     raster_hold = 0;
     sb_wait_done(timeout_for(sent_tests));
     wait_clk(50);
@@ -1584,7 +1648,20 @@ module stroker_tb;
     note("tags wait for a long path");
     load_case("tagwrap");
     if (case_path_count <= 33) fail($sformatf("tagwrap holds only %0d paths", case_path_count));
-    run_paths(-1, 0, 1);
+    start_case(-1, 0);
+
+    // Check that the design is not idle while the long piece still runs with the output buffer empty
+    wait_clk(4000);
+    if (!sb_done()) begin
+      take_snapshot();
+      if (!sb_done() && snap_status[0])
+        fail($sformatf("STATUS %h shows the design idle while a piece is still running", snap_status));
+    end
+    sb_wait_done(timeout_for(sent_tests));
+    wait_clk(50);
+    take_snapshot();
+    check_tests("tagwrap");
+    check_drained_status("tagwrap");
 
     note("no-operation words among the segments");
     load_case("mixed");
