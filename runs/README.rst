@@ -99,3 +99,13 @@ row stands beside this table.
      - not run
      - as p3
      - as p3
+   * - p4
+     - as s3, with spare islands
+     - placement with repair
+     - +0.158
+     - 0
+     - not run
+     - 0.099 (placer)
+     - not run
+     - as p3 with 88 spare cells
+     - --
