@@ -1125,7 +1125,24 @@ module stroker_tb;
       reset_pulse(1, 0, PLACE_RANDOM, i % 2 == 0);
       load_case(names[i]);
       wait_link_up();
-      run_paths(-1, 0, 1);
+      if (names[i] == "depth") begin
+        start_case(-1, 0);
+
+        // Check that the design is not idle while pieces run to the depth limit after analysis has finished
+        wait_clk(6000);
+        if (!sb_done()) begin
+          take_snapshot();
+          if (!sb_done() && snap_status[0])
+            fail($sformatf("STATUS %h shows the design idle while pieces are still running", snap_status));
+        end
+        sb_wait_done(timeout_for(sent_tests));
+        wait_clk(50);
+        take_snapshot();
+        check_tests(names[i]);
+        check_drained_status(names[i]);
+      end else begin
+        run_paths(-1, 0, 1);
+      end
       note($sformatf("%s: TESTS %0d, CYCLES %0d", names[i], snap_tests, snap_cycles));
     end
   endtask
