@@ -17,6 +17,8 @@ SYNTH_SDC_FAULTS := SDC-001|SDC-002|SDC-003
 # Layout
 PNR := laypnr
 PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
+# The router's own commands, which the flow's scripts call as hooks
+export PNR_HOOKS := tools/pnr_hooks.tcl
 # Messages of the timer that mean a constraint matched nothing
 PNR_SDC_FAULTS := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
@@ -32,3 +34,17 @@ EQCHECK_DONT_CARE := ^(x|undriven|full_case|parallel_case)
 # Pictures
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -no_init -threads $(THREADS) -exit
+
+# Scan shift simulation, four-state from X, with the cell models' timing left out
+SCAN_SIM_RUN = $(SIM) sim --top scan_shift_tb --seed $(SCAN_SEED) +seed=$(SCAN_SEED) --threads $(THREADS) \
+               --build-threads $(THREADS) --timescale 1ns/10ps -nospecify +incdir+$(SCAN_DIR) \
+               $(addprefix -v ,$(SCAN_MODELS)) $(SCAN_NETLIST) tb/scan_shift_tb.sv
+
+# Reset simulation of the RTL from an unknown state, four-state, with the kit's models of the clock gate and macros
+RESET_X_SEED ?= 1
+RESET_X_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v) \
+                 $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+                   RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+RESET_X_SIM_RUN = $(SIM) sim --top reset_x_tb --seed $(RESET_X_SEED) --threads $(THREADS) --build-threads $(THREADS) \
+                  --timescale 1ns/1ps -nospecify $(addprefix -v ,$(RESET_X_MODELS)) $(RTL_FILES) tb/reset_x_tb.sv
