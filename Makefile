@@ -54,7 +54,7 @@ export SDC_FILE := $(SDC_FUNC)
 export REPORTS_DIR := $(REPORTS)
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
 
-.PHONY: all synth floorplan pdn place cts early equiv check-floorplan flow-ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final gds clock-report utilization scan reset-x signoff early equiv check-floorplan flow-ci picture clean FORCE
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
@@ -80,7 +80,7 @@ define no_sdc_faults
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SLOW_LIBS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
-LAYOUT_INPUTS := flow/setup.tcl tools/tools.mk $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIBS) $(FAST_LIBS) \
+LAYOUT_INPUTS := flow/setup.tcl tools/tools.mk tools/pnr_hooks.tcl $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIBS) $(FAST_LIBS) \
                  $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # Synthesis
@@ -140,6 +140,93 @@ $(STAMPS)/cts.sig: $(LAYOUT)/3_place.odb FORCE
 
 $(LAYOUT)/4_cts.odb: $(STAMPS)/cts.sig
 	$(call timed,4_cts,DB_IN=$(LAYOUT)/3_place.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/cts.tcl)
+
+# Global route. GRT_FROM=3_place judges a placement without a tree.
+GRT_FROM ?= 4_cts
+FINAL_FROM ?= 5_2_route
+CLOCK_FROM ?= 4_cts
+grt: $(LAYOUT)/5_1_grt.odb
+
+$(STAMPS)/grt.sig: $(LAYOUT)/$(GRT_FROM).odb FORCE
+	$(call sign,$< flow/grt.tcl flow/hold_shift.tcl $(LAYOUT_INPUTS))
+
+$(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sig
+	$(call timed,5_1_grt,DB_IN=$(LAYOUT)/$(GRT_FROM).odb DB_OUT=$(@:.odb=_func.odb) DEF_OUT=$(@:.odb=_func.def) \
+	    $(PNR_RUN) flow/grt.tcl)
+	$(call timed,5_1_grt_shift,DB_IN=$(@:.odb=_func.odb) DB_OUT=$@ DEF_OUT=$(@:.odb=.def) SDC_FILE=$(SDC_SHIFT) \
+	    $(PNR_RUN) flow/hold_shift.tcl)
+
+# Detailed route, with fillers ahead of it
+route: $(LAYOUT)/5_2_route.odb
+
+$(STAMPS)/route.sig: $(LAYOUT)/5_1_grt.odb FORCE
+	$(call sign,$< flow/route.tcl $(LAYOUT_INPUTS))
+
+$(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sig
+	$(call timed,5_2_route,DB_IN=$(LAYOUT)/5_1_grt.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/route.tcl)
+
+# Final views: extracted parasitics, netlist and DEF
+final: $(LAYOUT)/final.def
+
+$(STAMPS)/final.sig: $(LAYOUT)/$(FINAL_FROM).odb FORCE
+	$(call sign,$< flow/final.tcl $(LAYOUT_INPUTS))
+
+$(LAYOUT)/final.def: $(STAMPS)/final.sig
+	$(call timed,6_final,DB_IN=$(LAYOUT)/$(FINAL_FROM).odb DEF_OUT=$@ NETLIST_OUT=$(LAYOUT)/final.v \
+	    SPEF_OUT=$(LAYOUT)/final.spef $(PNR_RUN) flow/final.tcl)
+
+# GDS, merged from the DEF and the cells' layouts by KLayout
+SC_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(call view,gds/$(macro).gds))
+PYTHON_EXE ?= python3
+gds: $(LAYOUT)/final.gds
+
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def scripts/def2gds.py $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SC_GDS) $(MACRO_GDS)
+	$(call timed,gds,$(PYTHON_EXE) scripts/def2gds.py --def $< \
+	    $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(SC_GDS) $(MACRO_GDS),--gds $(gds)) \
+	    --map $(PLATFORM_DIR)/sg13g2.map --lyt $(PLATFORM_DIR)/sg13g2.lyt --out $@)
+
+# Sign-off feed points at the crossings of the top's TopMetal2 straps, 100 um apart for each net (integration notes)
+TOP_STRAP_PITCH := 100
+TOP_STRAP_OFFSET := 25
+signoff/power_sources.toml: $(LAYOUT)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< --out $@ --pitch $(TOP_STRAP_PITCH) --offset $(TOP_STRAP_OFFSET)
+
+# Clock tree insertion, skew and port registers, on the sign-off extraction once there is one
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_SPEF = $(if $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef), \
+    SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef)
+clock-report: $(LAYOUT)/$(CLOCK_FROM).odb
+	$(call timed,clock_report,DB_IN=$< CLOCK_REPORT=$(REPORTS)/clock.rpt $(SIGNOFF_SPEF) $(PNR_RUN) \
+	    scripts/clock_report.tcl)
+
+# Starting utilization and the outline that its targets give
+utilization: $(LAYOUT)/2_1_floorplan.odb
+	$(call timed,utilization,DB_IN=$< UTILIZATION_REPORT=$(REPORTS)/2_1_floorplan_utilization.rpt $(PNR_RUN) \
+	    scripts/utilization.tcl)
+
+# Scan chains of a netlist, traced and then shifted in simulation from X
+SCAN_NETLIST ?= $(LAYOUT)/final.v
+SCAN_DIR := $(BUILD)/scan
+SCAN_SEED ?= 1
+SCAN_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v) \
+               $(addprefix $(SRAM_DIR)/verilog/,$(addsuffix .v,$(MACROS)) \
+                 RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+scan: $(SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	$(call timed,scan_chains,python3 scripts/scan_chains.py $< --out $(SCAN_DIR)/chains.txt \
+	    --include $(SCAN_DIR)/scan_lengths.svh)
+	$(call timed,scan_shift,$(SCAN_SIM_RUN))
+
+# Sign-off of the routed block, and the project's own checks of what the command does not measure
+# and every check runs, whatever the ones before it gave
+signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
+	@mkdir -p $(LOGS); status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	for check in clock-report utilization scan reset-x; do \
+	    $(MAKE) --no-print-directory $$check CLOCK_FROM=5_2_route || { echo "make: $$check failed"; status=1; }; \
+	done; exit $$status
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(LAYOUT)/3_place.odb

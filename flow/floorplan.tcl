@@ -155,19 +155,23 @@ set intake_x [expr {ceil(($port_strip + 10.0) / $site) * $site}]
 set intake_y [expr {round(($core_height - [column_height $intake_macros]) / 2 / $row) * $row}]
 set channels [place_column $intake_macros $intake_x $intake_y]
 
-# Place the output column in front of a strip of rows for out_link's port registers on the east edge
+# Place the output column in front of a strip of rows for out_link's port registers on the east edge. It stands
+# 200 um north of centre, so that it overlaps the stack column less and the gap between them carries the loop's
+# north-south wires over a shorter stretch (run g3).
 set output_width [expr {[[[lindex $output_macros 0] getMaster] getWidth] / 1000.0}]
 set output_x [expr {floor(($core_width - $port_strip - 10.0 - $output_width) / $site) * $site}]
-set output_y [expr {round(($core_height - [column_height $output_macros]) / 2 / $row) * $row}]
+set output_y [expr {round((($core_height - [column_height $output_macros]) / 2 + 200.0) / $row) * $row}]
 lappend channels {*}[place_column $output_macros $output_x $output_y]
 
-# Place the stack column at the centre, for the fit loop to ring it. All four macros are read or written as one word
-# in every cycle, so two of them facing one channel overflowed its mouths (run g1): each faces its own.
+# Place the stack column in the middle of the die's width, with its top 40 um below the die centre, for the fit loop
+# to ring it. The centre then stays free for the root of the clock H-tree, and the trunk from the north pin reaches
+# it over rows alone. All four macros are read or written as one word in every cycle, so two of them facing one
+# channel overflowed its mouths (run g1): each faces its own.
 set stack_width [expr {[[[lindex $stack_macros 0] getMaster] getWidth] / 1000.0}]
 set stack_macro_height [expr {[[[lindex $stack_macros 0] getMaster] getHeight] / 1000.0}]
 set stack_height [expr {[llength $stack_macros] * (ceil(($stack_macro_height + $shared_channel) / $row) * $row)}]
 set stack_x [expr {round(($core_width - $stack_width) / 2 / $site) * $site}]
-set stack_y [expr {round(($core_height - $stack_height) / 2 / $row) * $row}]
+set stack_y [expr {round(($core_height / 2 - 40.0 - $stack_height) / $row) * $row}]
 lappend channels {*}[place_column_apart $stack_macros $stack_x $stack_y]
 
 # Fix the macros and report where they stand

@@ -9,8 +9,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Place the cells for timing and routes
-global_placement -timing_driven -routability_driven -density 0.60
+# Place the cells for timing and routes. The cells fill about 38% of the rows left beside the macros, and a target
+# density of 0.45 spreads them into the corners: at 0.60 the middle band packed so tight that its Metal2 overflowed
+# (runs g2 and g3).
+global_placement -timing_driven -routability_driven -density 0.45
 
 # Find the centre of the placed instances whose names match a pattern, in database units
 proc centroid {pattern} {
@@ -125,10 +127,16 @@ add_spare_island ring u_ring.* ring_clk 4
 # Stitch the scan chains by location
 stitch_scan_chains 8
 
-# Buffer the ports and repair slew, capacitance, fanout and tie fan-out
+# Buffer the ports and repair slew, capacitance, fanout and tie fan-out. The scan ports are buffered by name, since
+# case analysis holds them in functional mode and the port buffering passes over them.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    set name [regsub -all {[\[\]]} [get_full_name $port] _]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $port] -buffer_name ${name}buffer \
+        -net_name ${name}buffered
+}
+hook_repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement

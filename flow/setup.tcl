@@ -69,8 +69,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Keep the clock gate, latches, probes and the double-drive reset flop out of sizing and repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
 
-# Keep registers single and reset logic as synthesized, so that registers pair in equivalence
-set_opt_config -copy_registers off -keep_reset_gates 1
+# Read the router's own settings and steps, kept apart from the flow
+source $::env(PNR_HOOKS)
+hook_optimization_settings
 
 # Route signals on Metal2 to Metal5, below the grid's TopMetal1, once the floorplan has laid the tracks
 if {[info exists ::env(DB_IN)]} {

@@ -1,5 +1,6 @@
 # Stroker sign-off, A stepping
-include = "signoff/stroker.limits.toml"
+# The feed points at the top's TopMetal2 crossings are generated from the routed DEF by scripts/power_sources.py
+include = ["signoff/stroker.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -27,6 +28,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and functional mode holds the scan controls low"
+
+# The lockup latch joins the ring clock's flops to the core flops on chain 7
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch of scan chain 7, open while ring_clk is low, so that the shift from the ring flops holds"
 
 # Clock-domain crossings
 [[crossing]]
