@@ -1118,7 +1118,7 @@ module stroker_tb;
   endtask
 
   task automatic test_shapes();
-    string names [7] = '{"precision", "ticks", "cusp", "nearpar", "nearstraight", "saturate", "depth"};
+    string names [8] = '{"precision", "ticks", "cusp", "nearpar", "nearstraight", "saturate", "depth", "corners"};
     raster_steady();
     foreach (names[i]) begin
       note($sformatf("core reset, then case %s", names[i]));
@@ -1550,6 +1550,36 @@ module stroker_tb;
       end
       if (value[0]) fail("SNAPSHOT did not return to 0");
       note($sformatf("SNAPSHOT read 1 %0d times and 0 within %0d ring cycles of the request", ones, ring_cycle - first_ring));
+    end
+
+    // Start traffic after the core has taken the snapshot but well before the snapshot reaches the ring registers.
+    // The node raises the request two ring cycles after the data byte, and the core takes the snapshot at the
+    // fourth clk edge after that at the latest.
+    note("a snapshot keeps the state of the moment the core took it");
+    load_case("ticks");
+    for (int delay = 6; delay < 10; delay++) begin
+      bit arrived;
+      logic [31:0] tests_before;
+      logic [31:0] tests_now;
+      wait_clk(50);
+      tests_before = 32'(tests_expected);
+      fork
+        ring_write(REG_SNAPSHOT, 8'h01);
+        begin
+          longint mark = ring_data_samples;
+          wait (ring_data_samples != mark);
+          wait_ring(2);
+          wait_clk(delay);
+          start_case(2, 0);
+        end
+      join
+      wait_snapshot(arrived);
+      read_register(REG_STATUS, value);
+      read_word(REG_TESTS, tests_now);
+      if (!arrived || value != 8'h0f || tests_now != tests_before)
+        fail($sformatf("traffic from clk edge %0d after the request shows in the snapshot: STATUS %h TESTS %0d, expected 0f %0d",
+                       delay, value, tests_now, tests_before));
+      sb_wait_done(timeout_for(sent_tests));
     end
 
     note("CLEAR");

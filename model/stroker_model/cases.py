@@ -5,6 +5,7 @@ import math
 import random
 from pathlib import Path
 
+from . import arith
 from .shapes import QUARTER, arc, circle, needle, px, units
 from .stream import run_stream
 from .words import CUBIC, QUADRATIC, parameters_word, segment_word
@@ -182,6 +183,120 @@ def depth(case):
         case.path(f'near cusp {gap}', [('cubic', points)], 2, 1 / 16)
 
 
+def coefficients(p):
+    """k2, k1 and k0 of a cubic after their common shift, as curve analysis forms them."""
+    a = arith.sub(p[1], p[0])
+    b = arith.sub(p[2], p[1])
+    c = arith.sub(p[3], p[2])
+    big_a = (a[0] - 2 * b[0] + c[0], a[1] - 2 * b[1] + c[1])
+    big_b = arith.sub(b, a)
+    k2 = arith.cross(big_a, big_b)
+    k1 = arith.cross(big_a, a)
+    k0 = arith.cross(big_b, a)
+    shift = max(0, max(arith.bitlen(k2), arith.bitlen(k1), arith.bitlen(k0)) - 15)
+    return k2 >> shift, k1 >> shift, k0 >> shift
+
+
+def root_seed_index(disc):
+    """Entry of the square-root seed table that curve analysis reads for a discriminant."""
+    x = disc & ((1 << 33) - 1)
+    shift = (33 - x.bit_length()) >> 1
+    x = (x << (2 * shift)) & ((1 << 33) - 1)
+    if x >> 32:
+        return 64 | ((x >> 26) & 63)
+    return (x >> 25) & 63
+
+
+def recip_seed_index(value):
+    """Entry of the reciprocal seed table that curve analysis reads for a denominator."""
+    if value == 0:
+        return 0
+    return ((value << (17 - value.bit_length())) >> 9) & 127
+
+
+def root_denominator(p):
+    """Denominator of the first root quotient, or None where analysis finds no root to divide for."""
+    k2, k1, k0 = coefficients(p)
+    disc = k1 * k1 - 4 * k2 * k0
+    if k2 == 0:
+        usable = k0 != 0 and k1 != 0 and (k0 < 0) != (k1 < 0) and abs(k0) < abs(k1)
+        return abs(k1) if usable else None
+    single = k1 == 0 and disc == 0
+    first = not single and (k1 >= 0) == (k2 < 0)
+    second = k0 != 0 and not single and (k0 < 0) == (k1 >= 0)
+    return 2 * abs(k2) if disc >= 0 and (first or second) else None
+
+
+def corners(case):
+    # Two-root cubics a few pixels long, each with a leg below 1/16 px in the first, middle or last piece
+    short_legs = [
+        [(1, 17), (3, 16), (-9, -34), (14, 62)],
+        [(3, -5), (-6, -3), (-2, -6), (0, 6)],
+        [(11, 23), (-22, 6), (8, 32), (-27, 0)],
+        [(-16, -9), (8, -9), (-10, -10), (10, -4)],
+        [(1, 7), (-5, -4), (-5, -2), (1, 2)],
+        [(-4, 14), (-9, -30), (-5, 4), (-7, 4)],
+        [(-3, -3), (-1, 7), (-7, 6), (0, 6)],
+        [(-6, -7), (8, -4), (0, -6), (-3, 8)],
+        [(-5, -7), (14, -9), (-13, 4), (14, -10)],
+        [(-19, 31), (-9, -4), (30, 21), (-25, -14)],
+        [(-14, 14), (4, -13), (8, -11), (-6, -2)],
+    ]
+    for k, points in enumerate(short_legs):
+        x0, y0 = units(200 + 20 * k, 200)
+        case.path('short legs', [('cubic', [(x0 + x, y0 + y) for x, y in points])], 2, 1 / 16)
+
+    # Cusps whose coefficients need no shift, k1 = 128 and k2 k0 = 4096
+    for points in ([(0, 0), (16, 0), (32, 2), (-16, -2)], [(0, 0), (32, 0), (64, 1), (-32, -1)]):
+        x0, y0 = units(500, 200)
+        case.path('small cusp', [('cubic', [(x0 + x, y0 + y) for x, y in points])], 2, 1 / 16)
+        case.path('small cusp mirrored', [('cubic', [(x0 - x, y0 + y) for x, y in points])], 2, 1 / 16)
+
+    # Inflections with k2 = 0, at t = 1/2 and 1/4
+    case.path('linear root', [('cubic', [units(600, 300), units(610, 300), units(610, 310), units(620, 310)])], 2, 1 / 16)
+    case.path('linear root', [('cubic', [units(600, 400), units(610, 400), units(610, 410), units(640, 390)])], 2, 1 / 16)
+
+    # Zero directions, and directions at 45 degrees with the largest sums of squares
+    case.path('dot', [('cubic', [units(700, 300)] * 4)], 2, 1 / 16)
+    case.path('dot', [('quad', [units(710, 300)] * 3)], 2, 1 / 16)
+    for reach in (2047, 2010):
+        case.path('diagonal', [('cubic', [(0, 0), (reach, reach), (2 * reach, reach), (3 * reach, 0)])], 1, 1)
+
+    # U-turns whose control point is limited to 8192 px on one side
+    case.path('wide turn', [('cubic', [(-12000, -12000), (-7088, -11728), (-7088, 4224), (-12000, 4496)])], 1, 1)
+    case.path('wide turn', [('cubic', [(-12000, -12000), (-2976, -12416), (-2976, 9392), (-12000, 8976)])], 1, 1)
+
+    # Cubics whose midpoint normals lie close to a rounding step of the Newton term
+    near_steps = [
+        ([(0, 0), (-450, 208), (-394, 557), (324, 1043)], 2),
+        ([(0, 0), (100, -414), (-199, -575), (-846, -589)], 4),
+        ([(0, 0), (242, -207), (110, -596), (-30, -771)], 1),
+        ([(0, 0), (-179, -511), (-448, -391), (-834, 484)], 1),
+        ([(0, 0), (-21, 197), (182, 430), (810, 845)], 2),
+    ]
+    for k, (points, half_width) in enumerate(near_steps):
+        x0, y0 = units(300 + 150 * k, 800)
+        case.path('near a step', [('cubic', [(x0 + x, y0 + y) for x, y in points])], half_width, 1 / 16)
+
+    # Random cubics until every entry of both seed tables of the root finder has been read
+    rng = random.Random(12)
+    roots = set()
+    denominators = set()
+    while len(roots) < 128 or len(denominators) < 128:
+        size = rng.choice([40, 200, 1000, 4000])
+        points = [(rng.randint(-size, size), rng.randint(-size, size)) for _ in range(4)]
+        k2, k1, k0 = coefficients(points)
+        root = root_seed_index(k1 * k1 - 4 * k2 * k0)
+        denominator = root_denominator(points)
+        denominator = None if denominator is None else recip_seed_index(denominator)
+        if root in roots and denominator in denominators | {None}:
+            continue
+        roots.add(root)
+        if denominator is not None:
+            denominators.add(denominator)
+        case.path('seed sweep', [('cubic', points)], 1, 1)
+
+
 def tagwrap(case):
     case.path('long arc', [('cubic', arc(1000, 1000, 300, 0.7))], 3, 0)
     case.parameters(1.5, 1 / 16)
@@ -262,6 +377,7 @@ CASES = {
     'tagwrap': tagwrap,
     'nearstraight': nearstraight,
     'saturate': saturate,
+    'corners': corners,
     'mixed': mixed,
 }
 
