@@ -219,6 +219,10 @@ scan: $(SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv
 	    --include $(SCAN_DIR)/scan_lengths.svh)
 	$(call timed,scan_shift,$(SCAN_SIM_RUN))
 
+# Reset of the RTL from an unknown state, in four-state simulation
+reset-x: $(RTL_FILES) tb/reset_x_tb.sv
+	$(call timed,reset_x,$(RESET_X_SIM_RUN))
+
 # Sign-off of the routed block, and the project's own checks of what the command does not measure
 # and every check runs, whatever the ones before it gave
 signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
