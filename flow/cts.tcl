@@ -39,13 +39,13 @@ if {![is_free $centre_x $centre_y]} {
     error "cts: the die centre lies on a macro, so the H-tree has no root"
 }
 
-# Add a clock buffer at a place, driven by a net, and return the net that it drives. Detailed placement
-# legalizes it later.
+# Add a clock buffer at a place, driven by a net, and return the net that it drives, named apart from the cell so
+# that netlist readers keep both. Detailed placement legalizes it later.
 proc add_clock_buffer {name x y input} {
     global db block clock_buffer core
     set inst [odb::dbInst_create $block [$db findMaster $clock_buffer] $name]
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block [regsub {^clk_} $name clknet_]]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     set row [lindex [$block getRows] 0]

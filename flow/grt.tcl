@@ -5,7 +5,7 @@ set reports $::env(REPORTS_DIR)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_1_grt"}]
 
 # Read the constraints again behind the tree, so that port budgets count from the mean clock arrival
-set tree_built [llength [get_nets -quiet clk_tap_*]]
+set tree_built [llength [get_cells -quiet clk_tap_*]]
 if {$tree_built} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)

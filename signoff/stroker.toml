@@ -16,6 +16,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Run the kit's main DRC rules, as a release of a design over 10,000 cells does; the extra rules alone take over an
+# hour on this die
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
