@@ -58,7 +58,7 @@ export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESER
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
-# inputs are the same bytes
+# inputs are the same bytes. Layout stages sign their thread count too, since results follow it.
 define sign
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new || { rm -f $@.new; exit 1; }
@@ -88,7 +88,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).synth.v
 
 $(STAMPS)/synth.sig: FORCE
 	@test -n "$(RTL_FILES)" || { echo "make: no design.json; give RTL_FILES"; exit 1; }
-	$(call sign,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS) $(RTL_INCLUDES) $(UNITS) $(RESERVE_PATTERN) $(RESERVE_NS))
+	$(call sign,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS) $(RTL_INCLUDES) $(UNITS) $(RESERVE_PATTERN) $(RESERVE_NS) threads $(THREADS))
 
 $(SYNTH_DIR)/$(DESIGN).synth.v: $(STAMPS)/synth.sig
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -104,7 +104,7 @@ $(SYNTH_DIR)/$(DESIGN).synth.v: $(STAMPS)/synth.sig
 floorplan: $(LAYOUT)/2_1_floorplan.odb
 
 $(STAMPS)/floorplan.sig: $(SYNTH_DIR)/$(DESIGN).synth.v FORCE
-	$(call sign,$< flow/floorplan.tcl flow/scan.tcl $(LAYOUT_INPUTS))
+	$(call sign,$< flow/floorplan.tcl flow/scan.tcl $(LAYOUT_INPUTS),threads $(THREADS))
 
 $(LAYOUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sig
 	@mkdir -p $(LAYOUT)
@@ -116,7 +116,7 @@ $(LAYOUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sig
 pdn: $(LAYOUT)/2_2_pdn.odb
 
 $(STAMPS)/pdn.sig: $(LAYOUT)/2_1_floorplan.odb FORCE
-	$(call sign,$< flow/pdn.tcl $(LAYOUT_INPUTS))
+	$(call sign,$< flow/pdn.tcl $(LAYOUT_INPUTS),threads $(THREADS))
 
 $(LAYOUT)/2_2_pdn.odb: $(STAMPS)/pdn.sig
 	$(call timed,2_2_pdn,DB_IN=$(LAYOUT)/2_1_floorplan.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/pdn.tcl)
@@ -125,7 +125,7 @@ $(LAYOUT)/2_2_pdn.odb: $(STAMPS)/pdn.sig
 place: $(LAYOUT)/3_place.odb
 
 $(STAMPS)/place.sig: $(LAYOUT)/2_2_pdn.odb FORCE
-	$(call sign,$< flow/place.tcl flow/scan.tcl $(LAYOUT_INPUTS))
+	$(call sign,$< flow/place.tcl flow/scan.tcl $(LAYOUT_INPUTS),threads $(THREADS))
 
 $(LAYOUT)/3_place.odb: $(STAMPS)/place.sig
 	$(call timed,3_place,DB_IN=$(LAYOUT)/2_2_pdn.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) NETLIST_OUT=$(@:.odb=.v) \
@@ -136,7 +136,7 @@ $(LAYOUT)/3_place.odb: $(STAMPS)/place.sig
 cts: $(LAYOUT)/4_cts.odb
 
 $(STAMPS)/cts.sig: $(LAYOUT)/3_place.odb FORCE
-	$(call sign,$< flow/cts.tcl $(LAYOUT_INPUTS))
+	$(call sign,$< flow/cts.tcl $(LAYOUT_INPUTS),threads $(THREADS))
 
 $(LAYOUT)/4_cts.odb: $(STAMPS)/cts.sig
 	$(call timed,4_cts,DB_IN=$(LAYOUT)/3_place.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/cts.tcl)
@@ -148,7 +148,7 @@ CLOCK_FROM ?= 4_cts
 grt: $(LAYOUT)/5_1_grt.odb
 
 $(STAMPS)/grt.sig: $(LAYOUT)/$(GRT_FROM).odb FORCE
-	$(call sign,$< flow/grt.tcl flow/hold_shift.tcl $(LAYOUT_INPUTS))
+	$(call sign,$< flow/grt.tcl flow/hold_shift.tcl $(LAYOUT_INPUTS),threads $(THREADS))
 
 $(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sig
 	$(call timed,5_1_grt,DB_IN=$(LAYOUT)/$(GRT_FROM).odb DB_OUT=$(@:.odb=_func.odb) DEF_OUT=$(@:.odb=_func.def) \
@@ -160,7 +160,7 @@ $(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sig
 route: $(LAYOUT)/5_2_route.odb
 
 $(STAMPS)/route.sig: $(LAYOUT)/5_1_grt.odb FORCE
-	$(call sign,$< flow/route.tcl $(LAYOUT_INPUTS))
+	$(call sign,$< flow/route.tcl $(LAYOUT_INPUTS),threads $(THREADS))
 
 $(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sig
 	$(call timed,5_2_route,DB_IN=$(LAYOUT)/5_1_grt.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/route.tcl)
@@ -169,7 +169,7 @@ $(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sig
 final: $(LAYOUT)/final.def
 
 $(STAMPS)/final.sig: $(LAYOUT)/$(FINAL_FROM).odb FORCE
-	$(call sign,$< flow/final.tcl $(LAYOUT_INPUTS))
+	$(call sign,$< flow/final.tcl $(LAYOUT_INPUTS),threads $(THREADS))
 
 $(LAYOUT)/final.def: $(STAMPS)/final.sig
 	$(call timed,6_final,DB_IN=$(LAYOUT)/$(FINAL_FROM).odb DEF_OUT=$@ NETLIST_OUT=$(LAYOUT)/final.v \
@@ -257,11 +257,14 @@ equiv: $(LAYOUT)/3_place.odb
 	    tools/equiv/$(DESIGN).yaml.in > $(EQ_DIR)/job.yaml
 	$(call timed,equiv,(cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml))
 
-# Layout picture of the placed design
-picture: $(REPORTS)/3_place.png
+# Layout pictures of the placed and the routed design
+picture: $(REPORTS)/3_place.png $(REPORTS)/final.png
 
 $(REPORTS)/3_place.png: $(LAYOUT)/3_place.odb flow/picture.tcl
 	$(call timed,picture,DEF_IN=$(LAYOUT)/3_place.def IMAGE_OUT=$@ $(VIEWER_RUN) flow/picture.tcl)
+
+$(REPORTS)/final.png: $(LAYOUT)/final.def flow/picture.tcl
+	$(call timed,picture_final,DEF_IN=$< IMAGE_OUT=$@ $(VIEWER_RUN) flow/picture.tcl)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff

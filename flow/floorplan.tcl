@@ -224,5 +224,24 @@ place_pins -hor_layers Metal3 -ver_layers Metal2
 source flow/scan.tcl
 swap_scan_flops
 
+# Keep the ring node, scan flops included, in a strip of rows above the ring pins, so that its port registers stand
+# next to them. The placer otherwise pulls it 2 mm north towards the context table, which its control word feeds
+# under a one-period bound alone.
+set ring_box [list [expr {$core_x0 + 0.28 * $core_width}] [expr {$core_y0}] \
+    [expr {$core_x0 + 0.47 * $core_width}] [expr {$core_y0 + 40 * $row}]]
+set ring_region [odb::dbRegion_create $block ring_node]
+odb::dbBox_create $ring_region {*}[lmap value $ring_box {ord::microns_to_dbu $value}]
+$ring_region setRegionType INCLUSIVE
+set ring_group [odb::dbGroup_create $ring_region ring_node]
+set ring_count 0
+foreach inst [$block getInsts] {
+    if {[string match u_ring.* [$inst getName]]} {
+        $ring_group addInst $inst
+        incr ring_count
+    }
+}
+puts [format "floorplan: %d ring node cells kept in %.0f x %.0f um above the ring pins" $ring_count \
+    [expr {[lindex $ring_box 2] - [lindex $ring_box 0]}] [expr {[lindex $ring_box 3] - [lindex $ring_box 1]}]]
+
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)

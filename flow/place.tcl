@@ -131,14 +131,16 @@ stitch_scan_chains 8
 # case analysis holds them in functional mode and the port buffering passes over them.
 estimate_parasitics -placement
 buffer_ports
-# Each buffer stands at its pin, so that the port's own wire stays short.
+# Each buffer stands at its pin, so that the port's own wire stays short, and is kept through repair, which
+# otherwise takes some of them out again.
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
     set name [regsub -all {[\[\]]} [get_full_name $port] _]
     set box [[[ord::get_db_block] findBTerm [get_full_name $port]] getBBox]
     set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {[$box yMax] + [ord::microns_to_dbu 20]}]]]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $port] -location $location \
-        -buffer_name ${name}buffer -net_name ${name}buffered
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $port] -location $location \
+        -buffer_name ${name}buffer -net_name ${name}buffered]
+    set_dont_touch $buffer
 }
 hook_repair_design
 repair_tie_fanout sg13g2_tielo/L_LO

@@ -294,6 +294,23 @@ foreach {name pattern clock flop_count} $spare_islands {
     }
 }
 
+# Check that the ring node stands in its strip above the south edge
+set ring_strip 160.0
+set ring_cells 0
+set ring_far 0
+set core_box [[ord::get_db_block] getCoreArea]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_ring.* [$inst getName]]} continue
+    incr ring_cells
+    if {[[$inst getBBox] yMax] - [$core_box yMin] > $ring_strip * $dbu} {
+        incr ring_far
+    }
+}
+puts "check_floorplan: $ring_cells ring node cells, $ring_far beyond $ring_strip um of the south edge"
+if {!$ring_cells || $ring_far} {
+    fault "the ring node has $ring_far of $ring_cells cells beyond $ring_strip um of the south edge"
+}
+
 # Check scan: every flop a scan flop, and the chains stitched and balanced
 puts "check_floorplan: $flops scan flops, $plain_flops plain flops"
 if {$plain_flops} {

@@ -49,13 +49,14 @@ reason = "each reset port is synchronized in both clock domains"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.*"]
-reason = "handshake request and acknowledge between clk and ring_clk"
+from = ["u_ring.u_ring_side.control_req", "u_ring.u_ring_side.snapshot_req", "u_ring.u_core_side.control_ack",
+        "u_ring.u_core_side.control_fetch", "u_ring.u_core_side.snapshot_ack"]
+reason = "request, acknowledge and fetch of the control and snapshot handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.*"]
-reason = "control word and status snapshot are held stable while the synchronized handshake qualifies them"
+from = ["u_ring.u_ring_side.control_run", "u_ring.u_ring_side.control_clear", "u_ring.u_core_side.snapshot_data"]
+reason = "control word and status snapshot, held stable by their sender while the synchronized request or acknowledge enables their capture"
 
 # Functional outputs still toggle in shift, so they keep their functional budgets there
 [[timing.port]]
