@@ -9,29 +9,29 @@ run on ``clk``, the ring on ``ring_clk``.
 Ports
 -----
 
-=================  ====  =====  =======  ===========================================
-Port               Dir   Width  Edge     Function
-=================  ====  =====  =======  ===========================================
-``clk``            in    1      north    core clock, 140 MHz
-``rst_n``          in    1      north    core reset, active low, asserted asynchronously
-``seg_valid``      in    1      west     intake word valid
-``seg_ready``      out   1      west     intake can take a word
-``seg_data``       in    160    west     intake word
-``out_valid``      out   1      east     output word valid, one cycle a word
-``out_data``       out   208    east     output word
-``out_credit``     in    1      east     one credit returned in each cycle it is high
-``out_link_up``    out   1      east     the link can take credits
-``ring_clk``       in    1      south    ring clock, 20 MHz, asynchronous to ``clk``
-``ring_rst_n``     in    1      south    ring reset, active low, asserted asynchronously
-``ring_in_valid``  in    1      south    ring byte valid
-``ring_in_data``   in    8      south    ring byte
-``ring_out_valid`` out   1      south    ring byte valid
-``ring_out_data``  out   8      south    ring byte
-``scan_en``        in    1      south    scan shift enable
-``scan_mode``      in    1      south    scan test mode, bypasses the reset synchronizers
-``scan_in``        in    8      south    scan chain inputs
-``scan_out``       out   8      south    scan chain outputs
-=================  ====  =====  =======  ===========================================
+==================  ====  =====  =======  ===========================================
+Port                Dir   Width  Edge     Function
+==================  ====  =====  =======  ===========================================
+``clk``             in    1      north    core clock, 140 MHz
+``rst_n``           in    1      north    core reset, active low, asserted asynchronously
+``seg_valid``       in    1      west     intake word valid
+``seg_ready``       out   1      west     intake can take a word
+``seg_data``        in    160    west     intake word
+``out_valid``       out   1      east     output word valid, one cycle a word
+``out_data``        out   208    east     output word
+``out_credit``      in    1      east     one credit returned in each cycle it is high
+``out_link_up``     out   1      east     the link can take credits
+``ring_clk``        in    1      south    ring clock, 20 MHz, asynchronous to ``clk``
+``ring_rst_n``      in    1      south    ring reset, active low, asserted asynchronously
+``ring_in_valid``   in    1      south    ring byte valid
+``ring_in_data``    in    8      south    ring byte
+``ring_out_valid``  out   1      south    ring byte valid
+``ring_out_data``   out   8      south    ring byte
+``scan_en``         in    1      south    scan shift enable
+``scan_mode``       in    1      south    scan test mode, bypasses the reset synchronizers
+``scan_in``         in    8      south    scan chain inputs
+``scan_out``        out   8      south    scan chain outputs
+==================  ====  =====  =======  ===========================================
 
 Timing at the ports is given in the specification's clocking section. In
 functional mode ``scan_en`` and ``scan_mode`` must be low.
@@ -67,8 +67,10 @@ tolerance are unsigned 16-bit values with 8 fraction bits (up to 255.996 px).
 A path is the run of segments from the first segment after a path's last
 segment, up to and including the next segment whose last flag is set. A path
 parameters word sets the half-width and tolerance for every following segment,
-also in the middle of a path. After reset both are zero until the first path
-parameters word arrives.
+also in the middle of a path. After a core reset both are zero until the first
+path parameters word arrives, and segments taken before it are stroked with a
+half-width and a tolerance of zero. Each piece carries these values into its
+context, so no context keeps those of a path from before the reset.
 
 Output link
 -----------
@@ -78,7 +80,9 @@ Each word that the stroker sends is valid for exactly one cycle of ``clk``
 a credit, at most one word a cycle.
 
 ``out_link_up`` is low while the core is in reset and rises 4 cycles after the
-core reset ends. The credit counter is zero when ``out_link_up`` rises. The
+core reset ends. ``out_valid`` is high only while ``out_link_up`` is high, and
+when ``rst_n`` falls both are low from the second rising edge of ``clk`` after
+it. The credit counter is zero when ``out_link_up`` rises. The
 rasterizer must return no credit while ``out_link_up`` is low. After it sees
 the link rise it returns one credit for each of its buffer entries that is free
 at that time, and later one credit for each entry that it frees. A high
@@ -99,7 +103,7 @@ Bits       Field
 95:0       left offset quadratic: start.x, start.y, control.x, control.y,
            end.x, end.y, 16 bits each from bit 0 upwards
 191:96     right offset quadratic, in the same order
-196:192    context that produced the word
+196:192    context that produced the word, from 0 to one less than CONTEXTS
 201:197    path tag
 202        piece end: the last word of a piece
 203        path end: the last word of the path
@@ -204,10 +208,11 @@ Address  Name           Type  Reset    Function
                                        clear, reads 0; other bits read 0
 0x02     STATUS         RO    0x00     from the last snapshot: bit 0 idle, bit 1 link up,
                                        bit 2 intake buffer empty, bit 3 output buffer
-                                       empty, bit 7 reserved for the depth-overflow flag,
-                                       reads 0
-0x03     SNAPSHOT       RW    0x00     a write requests a snapshot; bit 0 reads 1 until
-                                       the snapshot has arrived
+                                       empty, bits 6:4 read 0, bit 7 reserved for the
+                                       depth-overflow flag, reads 0
+0x03     SNAPSHOT       RW    0x00     a write of any value requests a snapshot; bit 0
+                                       reads 1 until the snapshot has arrived, bits 7:1
+                                       read 0
 0x04     TESTS0..3      RO    0        completed tests, replays excluded, bits 7:0 at
  -0x07                                 0x04 up to bits 31:24 at 0x07
 0x08     CYCLES0..3     RO    0        cycles from the first issue after reset or clear to
@@ -219,16 +224,43 @@ Address  Name           Type  Reset    Function
 
 Other addresses read 0, and writes to them or to read-only registers are
 ignored. Registers 0x02 and 0x04 to 0x0F hold the last snapshot and change only
-when a snapshot arrives. The counters count from the core reset or the last
-CLEAR, and stop at their maximum value.
+when a snapshot arrives, so they read 0 from a ring reset until the first
+snapshot after it has arrived.
+
+The counters in the core are 0 after a core reset and after a CLEAR, and stop at
+their maximum value. TESTS then counts every decision that is not a replay.
+CYCLES and EMPTY start at the first issue after the reset or CLEAR, so EMPTY
+leaves out the empty slots before it. A snapshot reads both as 0 until the first
+decision after that issue.
 
 A write to CONTROL is carried to the core by a handshake, so the core sees it
 about four cycles of ``ring_clk`` later. The core keeps its own copy of the
 control word. Writes that arrive while a transfer is under way are merged: the
 core then receives the latest word once more, and a CLEAR in any of the merged
 writes clears the counters once. After a core reset the core asks for the word
-again, and the ring node sends it. A write to SNAPSHOT while a snapshot is under
-way requests one more.
+again, and the ring node sends it. Until that word arrives the core's copy of
+RUN is 0, so the intake buffer takes words while it has room but curve analysis
+takes none, whatever CONTROL holds. At the functional clocks the word arrives
+about 250 ns (31 to 39 cycles of ``clk``) after ``rst_n`` rises, and RUN then
+takes CONTROL's value. A write to SNAPSHOT while a snapshot is under way
+requests one more.
+
+A snapshot exchange takes a fixed number of edges of each clock, except that
+the synchronizer at each crossing can add one edge. When no snapshot is under
+way, the node raises its request at the second rising edge of ``ring_clk``
+after the edge that samples the data byte of the SNAPSHOT write. The core takes
+the snapshot at the third rising edge of ``clk`` after the request rises, or at
+the fourth. It holds the status and the counters as they stood just before that
+edge. The core acknowledges at the next edge of ``clk``, and the snapshot
+reaches the registers, with SNAPSHOT returning to 0, at the third rising edge
+of ``ring_clk`` after the acknowledge rises, or at the fourth. At 140 MHz and
+20 MHz the acknowledge always rises within 36 ns of the request, so the
+snapshot arrives at the third edge of ``ring_clk`` after the request, which is
+the fifth after the data byte. A read whose data byte is sampled at that edge
+or later returns the new values. At the same clocks the node raises the next
+request no earlier than the third edge of ``ring_clk`` after a snapshot
+arrives, so a write made while an exchange is under way has its request rise at
+that edge.
 
 STATUS bit 0 (idle) is set when curve analysis, the piece queue and the loop
 are empty and both buffers are empty.
@@ -247,7 +279,13 @@ The ports open again at fixed edges after a reset ends: ``seg_ready`` can first
 be high at the third rising edge of ``clk`` after ``rst_n`` rises and
 ``out_link_up`` at the fourth. The ring node takes bytes from the third rising
 edge of ``ring_clk`` after ``ring_rst_n`` rises. Bytes that arrive earlier are
-dropped, so the node before the stroker must hold frames back for that long.
+dropped, so the node before the stroker must hold frames back for that long. A
+dropped byte does not leave on ``ring_out_*``, and the node drops the rest of
+its frame as well, up to the first cycle in which ``ring_in_valid`` is low. A
+header at the third edge is therefore taken only if ``ring_in_valid`` was low at
+the second. When ``ring_rst_n`` falls, ``ring_out_valid`` is low from the second
+rising edge of ``ring_clk`` after it, so a frame in progress can leave the node
+cut short.
 
 =================  ==========================================================
 Reset              Effect
@@ -259,7 +297,9 @@ Reset              Effect
                    keep their values, and a snapshot in flight is dropped with
                    SNAPSHOT reading 0. The core asks for the control word again.
 ``ring_rst_n``     Resets the ring registers (CONTROL to 0x01) and drops a
-alone              frame in progress. The core goes on working and receives
-                   the reset control word once the ring leaves reset.
+alone              frame in progress and a snapshot in flight, with SNAPSHOT
+                   reading 0. No snapshot arrives until SNAPSHOT is written
+                   again. The core goes on working and receives the reset
+                   control word once the ring leaves reset.
 both               Both of the above.
 =================  ==========================================================

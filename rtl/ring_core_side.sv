@@ -82,9 +82,11 @@ module ring_core_side (
     .gclk       (control_clk)
   );
 
+  // Hold the intake from a core reset until the control word fetched again
+  // arrives, so that a RUN of 0 written before the reset still holds
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      run <= 1'b1;
+      run <= 1'b0;
       clear <= 1'b0;
     end else begin
       run <= control_run;
