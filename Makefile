@@ -148,13 +148,13 @@ CLOCK_FROM ?= 4_cts
 grt: $(LAYOUT)/5_1_grt.odb
 
 $(STAMPS)/grt.sig: $(LAYOUT)/$(GRT_FROM).odb FORCE
-	$(call sign,$< flow/grt.tcl flow/hold_shift.tcl $(LAYOUT_INPUTS),threads $(THREADS))
+	$(call sign,$< flow/grt.tcl flow/shift_repair.tcl $(LAYOUT_INPUTS),threads $(THREADS))
 
 $(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sig
 	$(call timed,5_1_grt,DB_IN=$(LAYOUT)/$(GRT_FROM).odb DB_OUT=$(@:.odb=_func.odb) DEF_OUT=$(@:.odb=_func.def) \
 	    $(PNR_RUN) flow/grt.tcl)
 	$(call timed,5_1_grt_shift,DB_IN=$(@:.odb=_func.odb) DB_OUT=$@ DEF_OUT=$(@:.odb=.def) SDC_FILE=$(SDC_SHIFT) \
-	    $(PNR_RUN) flow/hold_shift.tcl)
+	    $(PNR_RUN) flow/shift_repair.tcl)
 
 # Detailed route, with fillers ahead of it
 route: $(LAYOUT)/5_2_route.odb

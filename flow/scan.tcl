@@ -84,20 +84,57 @@ proc net_driver {net} {
     return ""
 }
 
+# Follow a net back through buffers and inverters to the cell that drives it. Returns the instance, "port" for a
+# net that an input port drives, or an empty string.
+proc net_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return port
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Follow a flop's output forward through buffers and inverters to the pins that it loads, scan inputs aside
+proc net_loads {net} {
+    set loads {}
+    set front [list $net]
+    for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+                set inst [$iterm getInst]
+                if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" : "Y"}]] getNet]
+                } else {
+                    lappend loads $iterm
+                }
+            }
+        }
+        set front $next
+    }
+    return $loads
+}
+
 # Put each synchronizer's stages next to each other, first stage first, so that a first stage feeds only the next
-# stage in the chain too. A first stage loads from a flop of the other clock or from a tie cell (a reset synchronizer).
+# stage in the chain too. A first stage loads, through buffers at most, from a flop of the other clock, from a tie
+# cell or from an input port (a reset synchronizer).
 proc scan_units {flops domain} {
     set members {}
     foreach inst $flops {
         dict set members $inst 1
     }
-    set follower {}
     set starts {}
     foreach inst $flops {
-        set source [net_driver [[$inst findITerm D] getNet]]
+        set source [net_source [[$inst findITerm D] getNet]]
         if {$source eq ""} continue
-        set source_master [[$source getMaster] getName]
-        if {[string match sg13g2_tie* $source_master] ||
+        if {$source eq "port" || [string match sg13g2_tie* [[$source getMaster] getName]] ||
             ([dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst])} {
             dict set starts $inst 1
         }
@@ -110,12 +147,7 @@ proc scan_units {flops domain} {
         set unit [list $inst]
         dict set taken $inst 1
         while {[llength $unit] < 3} {
-            set loads {}
-            foreach iterm [[[[lindex $unit end] findITerm Q] getNet] getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-                    lappend loads $iterm
-                }
-            }
+            set loads [net_loads [[[lindex $unit end] findITerm Q] getNet]]
             if {[llength $loads] != 1} break
             set next [[lindex $loads 0] getInst]
             if {[[[lindex $loads 0] getMTerm] getName] ne "D" || ![dict exists $members $next] ||
