@@ -14,3 +14,9 @@ proc hook_repair_design {} {
 proc hook_route_layers {nets layers} {
     set_net_routing -layers $layers [get_nets $nets]
 }
+
+# Repair setup and hold on extracted wires of a routed design, routing and extracting again after each round
+proc hook_repair_routed {rules setup_margin hold_margin} {
+    repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
