@@ -54,7 +54,7 @@ export SDC_FILE := $(SDC_FUNC)
 export REPORTS_DIR := $(REPORTS)
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
 
-.PHONY: all synth floorplan pdn place cts grt route final gds clock-report utilization scan reset-x signoff early equiv check-floorplan flow-ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report utilization scan reset-x signoff early equiv check-floorplan flow-ci picture clean FORCE
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
@@ -143,7 +143,7 @@ $(LAYOUT)/4_cts.odb: $(STAMPS)/cts.sig
 
 # Global route. GRT_FROM=3_place judges a placement without a tree.
 GRT_FROM ?= 4_cts
-FINAL_FROM ?= 5_2_route
+FINAL_FROM ?= 5_3_eco
 CLOCK_FROM ?= 4_cts
 grt: $(LAYOUT)/5_1_grt.odb
 
@@ -164,6 +164,15 @@ $(STAMPS)/route.sig: $(LAYOUT)/5_1_grt.odb FORCE
 
 $(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sig
 	$(call timed,5_2_route,DB_IN=$(LAYOUT)/5_1_grt.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/route.tcl)
+
+# Timing ECO on the routed design: repair on extracted wires, with the changed nets routed again
+eco: $(LAYOUT)/5_3_eco.odb
+
+$(STAMPS)/eco.sig: $(LAYOUT)/5_2_route.odb FORCE
+	$(call sign,$< flow/timing_eco.tcl $(LAYOUT_INPUTS),threads $(THREADS))
+
+$(LAYOUT)/5_3_eco.odb: $(STAMPS)/eco.sig
+	$(call timed,5_3_eco,DB_IN=$(LAYOUT)/5_2_route.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/timing_eco.tcl)
 
 # Final views: extracted parasitics, netlist and DEF
 final: $(LAYOUT)/final.def
@@ -229,7 +238,7 @@ signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
 	@mkdir -p $(LOGS); status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	for check in clock-report utilization scan reset-x; do \
-	    $(MAKE) --no-print-directory $$check CLOCK_FROM=5_2_route || { echo "make: $$check failed"; status=1; }; \
+	    $(MAKE) --no-print-directory $$check CLOCK_FROM=5_3_eco || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
 
 # Floorplan and scan targets held against the placed design

@@ -2,13 +2,12 @@
 
 source flow/setup.tcl
 
-# Size the outline from area. The 16 macros take 12 x 702.83 x 136.97 + 4 x 784.48 x 118.78 = 1.528 mm2. Synthesis
-# run s3 gave 1.530 mm2 of cells with 17,054 flops, and the scan swap adds 14.5 um2 a flop, so the scan netlist holds
-# 1.777 mm2. At 46% starting utilization the core is (1.528 + 1.777) / 0.46 = 7.18 mm2, which at 1.3 : 1 is
-# 3,056 x 2,351 um: 6,367 sites by 622 rows. The outline is provisional until RTL freeze.
+# Size the outline from the frozen RTL's scan netlist, fixed at RTL freeze. Its cells take 1,779,789 um2 and the 16
+# macros 12 x 702.83 x 136.97 + 4 x 784.48 x 118.78 = 1,527,922 um2. At 46% starting utilization the core is
+# 3,307,711 / 0.46 = 7.191 mm2, which at 1.3 : 1 is 3,057.4 x 2,351.8 um: 6,370 sites by 622 rows.
 set site 0.48
 set row 3.78
-set core_width [expr {6367 * $site}]
+set core_width [expr {6370 * $site}]
 set core_height [expr {622 * $row}]
 
 # Leave a margin of whole sites and rows between die and core for the pins
@@ -149,18 +148,21 @@ proc place_column_apart {macros x y} {
     return $channels
 }
 
-# Place the intake column behind a 60 um strip of rows for the intake port registers on the west edge
-set port_strip 60.0
+# Place the intake column behind an 80 um strip of rows for the intake port registers on the west edge. The 161
+# intake bits spread over the column's height and turn north or south in the strip to reach three channel mouths,
+# which crowded a 60 um strip (run r2).
+set port_strip 80.0
 set intake_x [expr {ceil(($port_strip + 10.0) / $site) * $site}]
 set intake_y [expr {round(($core_height - [column_height $intake_macros]) / 2 / $row) * $row}]
 set channels [place_column $intake_macros $intake_x $intake_y]
 
-# Place the output column in front of a strip of rows for out_link's port registers on the east edge. It stands
-# 200 um north of centre, so that it overlaps the stack column less and the gap between them carries the loop's
-# north-south wires over a shorter stretch (run g3).
+# Place the output column in front of a 60 um strip of rows for out_link's port registers on the east edge. It
+# stands 300 um north of centre, so that it overlaps the stack column less and the gap between them carries the
+# loop's north-south wires over a shorter stretch (runs g3 and r2).
+set output_strip 60.0
 set output_width [expr {[[[lindex $output_macros 0] getMaster] getWidth] / 1000.0}]
-set output_x [expr {floor(($core_width - $port_strip - 10.0 - $output_width) / $site) * $site}]
-set output_y [expr {round((($core_height - [column_height $output_macros]) / 2 + 200.0) / $row) * $row}]
+set output_x [expr {floor(($core_width - $output_strip - 10.0 - $output_width) / $site) * $site}]
+set output_y [expr {round((($core_height - [column_height $output_macros]) / 2 + 300.0) / $row) * $row}]
 lappend channels {*}[place_column $output_macros $output_x $output_y]
 
 # Place the stack column in the middle of the die's width, with its top 40 um below the die centre, for the fit loop

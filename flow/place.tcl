@@ -120,6 +120,46 @@ proc add_spare_island {name pattern clock_port flops} {
         $flops $clock_port $pattern [ord::dbu_to_microns $target_x] [ord::dbu_to_microns $target_y]]
 }
 
+# Put each register that captures an SRAM output in front of the pin that drives it, 4 um into the macro's channel.
+# The read access takes 5.2 to 5.4 ns of the 7.14 ns period, so no wire of length may follow it; the placer had
+# left 228 of these registers up to 1 mm from their pins (run r3).
+set captures 0
+foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set facing_down [expr {[$macro getOrient] eq "R0"}]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$facing_down ? [$box yMin] - [ord::microns_to_dbu 8] : [$box yMax] + [ord::microns_to_dbu 4]}]
+        # Follow the net through any buffers that placement put on it, and move those with the register
+        set cells {}
+        set front [list [$iterm getNet]]
+        while {[llength $front]} {
+            set next {}
+            foreach net $front {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    set master [[$cell getMaster] getName]
+                    if {[string match sg13g2_buf_* $master] && [[$load getMTerm] getName] eq "A"} {
+                        lappend cells $cell
+                        lappend next [[$cell findITerm X] getNet]
+                    } elseif {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* $master]} {
+                        lappend cells $cell
+                        incr captures
+                    }
+                }
+            }
+            set front $next
+        }
+        foreach cell $cells {
+            $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+        }
+    }
+}
+puts "place: $captures SRAM capture registers moved to their pins"
+detailed_placement
+
 # Add the spare islands at the decide stage and the ring node
 add_spare_island decide u_loop.*decide* clk 8
 add_spare_island ring u_ring.* ring_clk 4

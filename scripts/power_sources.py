@@ -44,11 +44,14 @@ def read_straps(def_path, layer):
             if match and net:
                 x0 = int(match.group(2))
                 x1 = x0 if match.group(4) == "*" else int(match.group(4))
+                y0 = int(match.group(3))
+                y1 = y0 if match.group(5) == "*" else int(match.group(5))
                 if x0 == x1:
-                    straps.setdefault(net, set()).add(x0)
+                    straps.setdefault(net, set()).add((x0, min(y0, y1), max(y0, y1)))
     if units is None or die is None:
         sys.exit("power_sources: %s has no UNITS or DIEAREA" % def_path)
-    scaled = {name: sorted(x / units for x in xs) for name, xs in straps.items()}
+    scaled = {name: sorted(tuple(value / units for value in strap) for strap in found)
+              for name, found in straps.items()}
     return scaled, [value / units for value in die]
 
 
@@ -69,19 +72,21 @@ def main():
              "# Top straps every %.1f um per net, VDD from %.1f um and VSS half a pitch above it." % (args.pitch, args.offset),
              "", "[power]"]
     for index, net in enumerate(args.nets):
-        xs = straps.get(net, [])
-        if len(xs) < 2:
-            sys.exit("power_sources: %s has %d upright %s straps; a grid needs them" % (net, len(xs), args.layer))
+        found = straps.get(net, [])
+        if len(found) < 2:
+            sys.exit("power_sources: %s has %d upright %s straps; a grid needs them" % (net, len(found), args.layer))
         ys = []
         y = die[1] + args.offset + index * args.pitch / 2
         while y < die[3]:
             ys.append(y)
             y += args.pitch
-        if not ys:
+        # Feed a strap only where a top strap crosses it, so that every point lies on the net's own wire
+        points = [(x, y) for y in ys for x, low, high in found if low < y < high]
+        if not points:
             sys.exit("power_sources: no top strap of %s crosses the block" % net)
-        points = ", ".join('["%s", %.3f, %.3f]' % (args.layer, x, y) for y in ys for x in xs)
-        lines.append("sources.%s = [%s]" % (net, points))
-        print("power_sources: %s fed at %d points, %d straps by %d top straps" % (net, len(xs) * len(ys), len(xs), len(ys)))
+        text = ", ".join('["%s", %.3f, %.3f]' % (args.layer, x, y) for x, y in points)
+        lines.append("sources.%s = [%s]" % (net, text))
+        print("power_sources: %s fed at %d points on %d straps, %d top straps" % (net, len(points), len(found), len(ys)))
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -1,0 +1,34 @@
+# Stroker timing ECO on the routed design
+
+source flow/setup.tcl
+set reports $::env(REPORTS_DIR)
+set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# Read the constraints again behind the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+apply_flow_margins
+set_propagated_clock [all_clocks]
+
+# Time the routed wires with the kit's nominal extraction rules
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rules
+puts [format "timing_eco: worst setup slack %.3f ns, worst hold slack %.3f ns before repair" [worst_slack -max] \
+    [worst_slack -min]]
+
+# Repair on the extracted wires and route the changed nets again. Sign-off reads the slow corner with 12% more
+# capacitance than the nominal rules give, which cost 0.22 ns on an SRAM read path (run r3), so setup is repaired to
+# a margin of 0.25 ns.
+remove_fillers
+hook_repair_routed $rules 0.25 0.0
+
+# Fill the rows again and join the new cells' supply pins
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+set antennas [check_antennas -report_file $reports/5_3_eco_antenna.rpt]
+puts [format "timing_eco: worst setup slack %.3f ns, worst hold slack %.3f ns, %d antenna violations" \
+    [worst_slack -max] [worst_slack -min] $antennas]
+
+write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)
