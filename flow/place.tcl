@@ -35,8 +35,8 @@ proc centroid {pattern} {
 # Build an island of spare gates and scan flops beside the instances that match a pattern. Gate inputs and flop data
 # are tied low and flop resets high. The flops clock from the port's own net, so that the tree builder takes them as
 # sinks, and the stitching puts them on the chains. The gates are dont_touch, the flops not, because the tree builder
-# stops at a dont_touch sink.
-proc add_spare_island {name pattern clock_port flops} {
+# stops at a dont_touch sink. A placement group, where given, takes the island's cells too.
+proc add_spare_island {name pattern clock_port flops {group_name ""}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set prefix spare_$name
@@ -90,6 +90,17 @@ proc add_spare_island {name pattern clock_port flops} {
         lappend cells $tie_low
     }
     set_dont_touch [get_cells $gates]
+
+    # Join the placement group of the instances served, so that the island may stand inside its region
+    if {$group_name ne ""} {
+        set group [$block findGroup $group_name]
+        if {$group eq "NULL"} {
+            error "place: no placement group $group_name"
+        }
+        foreach cell $cells {
+            $group addInst $cell
+        }
+    }
 
     # Lay the cells in rows about 40 um wide, centred on the target, for detailed placement to legalize
     set row [lindex [$block getRows] 0]
@@ -162,7 +173,7 @@ detailed_placement
 
 # Add the spare islands at the decide stage and the ring node
 add_spare_island decide u_loop.*decide* clk 8
-add_spare_island ring u_ring.* ring_clk 4
+add_spare_island ring u_ring.* ring_clk 4 ring_node
 
 # Stitch the scan chains by location
 stitch_scan_chains 8
