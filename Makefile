@@ -54,7 +54,7 @@ export SDC_FILE := $(SDC_FUNC)
 export REPORTS_DIR := $(REPORTS)
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report utilization scan reset-x signoff early equiv check-floorplan flow-ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff early equiv check-floorplan flow-ci picture clean FORCE
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
@@ -210,6 +210,11 @@ clock-report: $(LAYOUT)/$(CLOCK_FROM).odb
 	$(call timed,clock_report,DB_IN=$< CLOCK_REPORT=$(REPORTS)/clock.rpt $(SIGNOFF_SPEF) $(PNR_RUN) \
 	    scripts/clock_report.tcl)
 
+# Setup slack kept at the decide stage and control-point select for the near-parallel ECO, on the sign-off extraction
+reserve-report: $(LAYOUT)/$(FINAL_FROM).odb
+	$(call timed,reserve_report,DB_IN=$< RESERVE_REPORT=$(REPORTS)/reserve.rpt $(SIGNOFF_SPEF) $(PNR_RUN) \
+	    scripts/reserve_report.tcl)
+
 # Starting utilization and the outline that its targets give
 utilization: $(LAYOUT)/2_1_floorplan.odb
 	$(call timed,utilization,DB_IN=$< UTILIZATION_REPORT=$(REPORTS)/2_1_floorplan_utilization.rpt $(PNR_RUN) \
@@ -237,7 +242,7 @@ reset-x: $(RTL_FILES) tb/reset_x_tb.sv
 signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
 	@mkdir -p $(LOGS); status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	for check in clock-report utilization scan reset-x; do \
+	for check in clock-report reserve-report utilization scan reset-x; do \
 	    $(MAKE) --no-print-directory $$check CLOCK_FROM=5_3_eco || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
 
