@@ -11,21 +11,21 @@ document (Stroker interface).
 Units
 -----
 
-=================  ============================================================
-Unit               Function
-=================  ============================================================
-``seg_intake``     intake port registers, 256-word intake FIFO in five
-                   two-port 256x32 macros
-``curve_analysis`` word decode, path parameters and tags, inflection and cusp
-                   roots of cubics, splitting at the roots, unit normals at the
-                   piece ends, eight-entry piece queue
-``context_table``  one record a context, path tag counters
-``fit_loop``       the 28-stage fit-and-test loop, statistics counters
-``subdiv_stack``   depth-first stack in four single-port 256x64 macros
-``out_link``       256-word output FIFO in seven two-port 256x32 macros, credit
-                   counter, output port registers
-``ring_node``      ring protocol, registers, crossings to and from the core
-=================  ============================================================
+==================  ============================================================
+Unit                Function
+==================  ============================================================
+``seg_intake``      intake port registers, 256-word intake FIFO in five
+                    two-port 256x32 macros
+``curve_analysis``  word decode, path parameters and tags, inflection and cusp
+                    roots of cubics, splitting at the roots, unit normals at the
+                    piece ends, eight-entry piece queue
+``context_table``   one record a context, path tag counters
+``fit_loop``        the 28-stage fit-and-test loop, statistics counters
+``subdiv_stack``    depth-first stack in four single-port 256x64 macros
+``out_link``        256-word output FIFO in seven two-port 256x32 macros, credit
+                    counter, output port registers
+``ring_node``       ring protocol, registers, crossings to and from the core
+==================  ============================================================
 
 The wrappers ``sram_2p_256x32``, ``sram_1p_256x64``, ``clock_gate``
 (``sg13g2_slgcp_1``), ``sync_2ff`` and ``reset_sync`` hold every kit cell and
@@ -249,7 +249,7 @@ Stage  Work                                                        Carried  Own
 18     computed control points, offset endpoints, chord            286      345
        midpoints, endpoint output coordinates
 19     control-point select (``ctl_sel``), error base              286      306
-20     midpoint errors, control-point output coordinates          286      272
+20     midpoint errors, control-point output coordinates           286      272
 21     pass; decide inputs (room, depth limit, stack state)        266      225
 22     decide                                                      --       480
 23     halves, stack request, output word, piece completion        --       673
@@ -315,35 +315,94 @@ The planned size is corrected to this count, about 86,600 logic cells and
 27 products, which the kit builds without a full-adder cell, and its 8,000
 carried bits make up most of it.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 34977c7, after the first full pass through
+routing and sign-off. Its last change resets the core's copy of RUN to 0, so
+that the intake stays held after a core reset until the control word arrives
+again. A later change to the RTL needs a reason from a report, a review or a
+failing test, given in its commit.
+
 Floorplan
 ---------
 
-The outline is a landscape rectangle of 1.3 to 1 at 46% starting utilization,
-counted as the cell area of the scan netlist plus the macro area over the core.
-With 1.777 mm2 of cells and 1.528 mm2 of macros the core is 7.18 mm2, or
-3,056 by 2,351 um. This outline is provisional until RTL freeze.
+The outline was derived at RTL freeze from the scan netlist, which is the
+frozen RTL's netlist after every flop is swapped for its scan twin. Its cells
+take 1,779,789 um2 and the 16 macros 1,527,922 um2, together 3,307,711 um2. At
+46% starting utilization the core needs 7.191 mm2, and at 1.3 to 1 that is
+3,057.4 by 2,351.8 um, rounded to 6,370 sites of 0.48 um by 622 rows of
+3.78 um. The core measures 46.0% and 1.300 to 1 (``make utilization``). A
+margin of 32 sites and 4 rows on each side carries the pins.
+
+============================  ===============================
+Item                          Value
+============================  ===============================
+``die_area_um2``              7,354,525
+die                           3,088.32 x 2,381.40 um
+core                          3,057.60 x 2,351.16 um
+starting utilization          46.0%
+============================  ===============================
+
+Data flows from west to east, and the macros follow it.
 
 ================  ============================================================
 Region            Contents
 ================  ============================================================
-west              a 60 um strip of rows for the intake port registers, then the
-                  five intake macros in a column, curve analysis above and
-                  below them
-centre            the four stack macros in a column, with the loop placed around
-                  them
-east              the seven output macros in a column, then a strip of rows for
-                  the output link's port registers
-south edge        ring and scan pins, the ring node nearby
+west              an 80 um strip of rows for the intake port registers, then the
+                  five intake macros in a column at mid-height, curve analysis
+                  above and below them
+centre            the four stack macros in a column in the south half, its top
+                  40 um below the die centre, with the loop placed around them
+east              the seven output macros in a column 300 um north of
+                  mid-height, then a strip of rows for the output link's port
+                  registers
+south edge        ring and scan pins, the ring node in a strip of rows 150 um
+                  tall above the ring pins
 north edge        ``clk`` and ``rst_n`` at the centre
 ================  ============================================================
 
-Each macro has its pins on its bottom edge. Macros alternate between MX and R0
-so that pairs face each other across a shared channel of 60 um, and a single
-pin edge faces a channel of 40 um. The channels carry soft placement
-blockages. The four stack macros are read or written as one word in every
-cycle, so each faces a channel of its own. Signals route on Metal2 to Metal5. The grid has Metal1 rails,
-Metal5 straps east to west over the rows and across the macros' Metal4 supply
-pins, and TopMetal1 straps north to south, which are the block's supply pins.
+Each macro has its pins on its bottom edge. The intake and output macros
+alternate between MX and R0, so that pairs face each other across a shared
+channel of 60 um, and a single pin edge faces a channel of 40 um. The four
+stack macros are read or written as one word in every cycle, so each faces a
+channel of its own. The channels carry soft placement blockages. The columns
+stand about 360 um apart, and the stack column is offset in height from both
+others, so that the loop's north-south wires pass each gap over a short
+stretch. The cells fill about 38% of the rows beside the macros and are placed
+at a target density of 0.45.
+
+Signals route on Metal2 to Metal5. The grid has Metal1 rails, Metal5 straps
+east to west over the rows and across the macros' Metal4 supply pins, 2 um wide
+and 30.24 um apart for each net, and TopMetal1 straps north to south, 2.2 um
+wide and 75.6 um apart, which are the block's supply pins.
+
+Clock structure
+---------------
+
+``clk`` enters at the centre of the north edge. A trunk of ``sg13g2_buf_16``
+buffers takes it 1,190 um down to the die centre, and an H-tree of the same
+buffers takes it east and west and then north and south to four taps, one for
+each quadrant. The H is the widest that keeps its buffers 20 um clear of the
+macros, from a quarter of the die each way (712 um across and 595 um up and
+down in run r5). The trunk and the H-tree are routed at double width and
+spacing on Metal4 and Metal5, upright legs on Metal4 and the rest on Metal5,
+since Metal5 runs east to west. Every register, clock gate and macro clock pin
+that ``clk`` reaches directly hangs on the tap of its quadrant, and the tree
+builder works below the taps, through the clock gates, with leaves of at most
+eight sinks.
+
+A clock gate whose registers number more than 64 or spread wider than 300 um
+is split into copies, each placed at the middle of its own group of registers.
+A gate of a wide bank would otherwise stand far up the tree with a deep subtree
+behind it, and the builder would delay every other branch to match. The copies
+share the gate's enable and test enable, so the logic is unchanged.
+
+``ring_clk`` enters on the south edge, and the tree builder gives it a tree of
+its own. The insertion and skew of ``clk`` are measured by ``make
+clock-report`` over every register and macro clock pin at the slow corner. The
+clock gates' own clock pins stand a gate and a subtree ahead of their
+registers, so they are reported apart from the skew.
 
 Steppings
 ---------

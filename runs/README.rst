@@ -109,3 +109,93 @@ row stands beside this table.
      - not run
      - as p3 with 88 spare cells
      - --
+   * - g3
+     - as s3
+     - global route of five placements, trial d taken
+     - +0.130 (placed, d)
+     - 0
+     - not run
+     - 9 tracks over the reserve (d)
+     - not run
+     - as p4
+     - --
+   * - c1
+     - as s3
+     - own trunk and H-tree, a tree for each tap and gated net
+     - -0.572
+     - --
+     - --
+     - --
+     - not run
+     - --
+     - --
+   * - c2
+     - as s3
+     - one tree through the clock gates, balanced
+     - +0.020
+     - 0
+     - +0.049
+     - --
+     - not run
+     - 8,789 clock buffers
+     - --
+   * - c3
+     - as s3
+     - c2 with the wide clock gates split
+     - +0.210
+     - 0
+     - +0.046
+     - 35 tracks over the reserve
+     - 0 (router)
+     - 1,055 gate copies
+     - --
+   * - r1
+     - as s3
+     - routed, GDS, first whole sign-off (stopped in DRC)
+     - +0.291 (sign-off)
+     - 0
+     - +0.032 (shift, fast)
+     - 0
+     - 0 (router)
+     - 425,343 with fillers
+     - --
+   * - r2
+     - as s3, ring node region
+     - routed, GDS, whole sign-off (three runs)
+     - -0.359 (shift recovery)
+     - --
+     - +0.045
+     - 64 to 441 tracks over the reserve
+     - 0 (router, DRC, LVS)
+     - --
+     - 2.13
+   * - r3
+     - frozen, 34977c7
+     - routed, GDS, whole sign-off
+     - -0.128 (sign-off)
+     - -0.324
+     - --
+     - 28 tracks over the reserve
+     - 0 (router)
+     - --
+     - --
+   * - r4
+     - as r3
+     - capture registers at the SRAM pins, timing ECO, sign-off through slack
+     - +0.136 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 63 tracks over the reserve
+     - 0 (router)
+     - --
+     - --
+   * - r5
+     - frozen, 34977c7
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +0.238 (sign-off)
+     - 0
+     - +0.049 (shift, fast)
+     - 44 tracks over the reserve, none over capacity
+     - 0 (router, DRC, LVS)
+     - 120,391 placed
+     - 2.157
