@@ -680,6 +680,7 @@ module stroker_tb;
   longint raster_drained = 0;
   longint noise_credits = 0;
   int free_at_rise = 0;
+  longint drained_at_rise = 0;
   bit raster_free = 0;
 
   always @(posedge clk) begin
@@ -689,6 +690,7 @@ module stroker_tb;
       link_words = 0;
       link_credits = 0;
       free_at_rise = raster_depth - raster_count;
+      drained_at_rise = raster_drained;
       raster_owed = free_at_rise;
     end
     if (!out_link_up && link_seen) raster_owed = 0;
@@ -726,11 +728,13 @@ module stroker_tb;
       end
     end
 
-    // Return a credit, or drive one that the core in reset must ignore
+    // Return a credit, or drive one that the core must ignore while the link is down. Noise is random during the
+    // reset and steady after it, up to the third edge after rst_n rises, because out_link_up rises at the fourth and
+    // a credit in the cycle after that edge counts.
     if (out_link_up && raster_owed > 0 && !raster_hold && chance(raster_credit_percent)) begin
       out_credit <= 1'b1;
       raster_owed--;
-    end else if (raster_noise && !rst_n && !out_link_up && chance(50)) begin
+    end else if (raster_noise && !out_link_up && (rst_n ? clk_cycle - core_release_edge <= 3 : chance(50))) begin
       out_credit <= 1'b1;
       noise_credits++;
     end else begin
@@ -1171,7 +1175,14 @@ module stroker_tb;
 
   task automatic test_core_reset();
     int paths;
+    int snapshots;
+    int freed_early;
     longint timeout;
+    longint drained_at_release;
+    longint noise_at_release;
+    longint first_word_edge;
+    longint received_before;
+    longint taken_before;
     note("core reset alone while the rasterizer holds 10 unread words");
     raster_steady();
     load_case("workload");
@@ -1191,15 +1202,16 @@ module stroker_tb;
     wait (raster_budget == 0);
     note($sformatf("%0d unread words, %0d credits held", raster_count, raster_owed));
 
-    // Free 4 more entries during the reset and drive credits that must be ignored
+    // Free 4 more entries during the reset and drive credits that must be ignored until the link is up
     raster_noise = 1;
     assert_resets(1, 0, PLACE_RANDOM, clk_period);
     wait_clk(2);
     raster_budget = 4;
     release_resets(1);
-    raster_noise = 0;
     raster_hold = 0;
-    note($sformatf("%0d noise credits driven during the reset", noise_credits));
+    drained_at_release = raster_drained;
+    noise_at_release = noise_credits;
+    if (raster_budget != 0) fail($sformatf("%0d of 4 entries still to free when rst_n rose", raster_budget));
 
     // Send a new case from the first cycle and drain the old words slowly
     load_case("arcs");
@@ -1207,10 +1219,18 @@ module stroker_tb;
     raster_drain = DRAIN_RANDOM;
     raster_drain_percent = 4;
     wait_link_up();
+    raster_noise = 0;
     wait_clk(1);
-    note($sformatf("link up %0d clk edges after rst_n rose, with %0d unread words and %0d credits returned", link_latency,
-                   raster_count, free_at_rise));
-    if (free_at_rise != 10) fail($sformatf("the rasterizer held %0d free entries at the link rise, not 10", free_at_rise));
+    note($sformatf("%0d noise credits driven while the link was down, %0d of them after rst_n rose", noise_credits,
+                   noise_credits - noise_at_release));
+
+    // Check the free entries at the link rise. The slow drain starts at the release, so an entry freed before
+    // the rasterizer sees the link rise is free at the rise and counts among them.
+    freed_early = int'(drained_at_rise - drained_at_release);
+    note($sformatf("link up %0d clk edges after rst_n rose, %0d unread words, %0d freed since the release, %0d credits returned",
+                   link_latency, raster_count, freed_early, free_at_rise));
+    if (free_at_rise != 10 + freed_early)
+      fail($sformatf("the rasterizer held %0d free entries at the link rise, not %0d", free_at_rise, 10 + freed_early));
     wait_clk(600);
     raster_drain = DRAIN_STEADY;
     sb_wait_done(timeout_for(sent_tests));
@@ -1218,6 +1238,60 @@ module stroker_tb;
     take_snapshot();
     check_tests("core reset");
     check_drained_status("core reset");
+
+    // Clear RUN, then reset the core and send a case at once
+    note("core reset with RUN at 0, then a case from the first cycle");
+    ring_write(REG_CONTROL, 8'h00);
+    wait_ring(10);
+    load_case("ticks");
+    received_before = raster_received;
+    taken_before = intake_taken;
+    assert_resets(1, 0, PLACE_RANDOM, clk_period);
+    release_resets(1);
+    start_case(-1, 0);
+
+    // Check that the case enters the intake before the control word can arrive, since the hold is untested otherwise
+    timeout = clk_cycle + 40;
+    wait (intake_taken != taken_before || clk_cycle > timeout);
+    first_word_edge = clk_cycle - release_clk;
+    if (intake_taken == taken_before || first_word_edge >= 31)
+      fail($sformatf("the intake took its first word %0d clk edges after rst_n rose", first_word_edge));
+
+    // Check the hold with snapshots for 2,000 cycles
+    timeout = clk_cycle + 2000;
+    snapshots = 0;
+    do begin
+      take_snapshot();
+      snapshots++;
+      if (snap_status[2] || snap_status[0])
+        fail($sformatf("STATUS %h after a core reset with RUN at 0, expected the intake holding words and not idle",
+                       snap_status));
+      if (snap_tests != 0) fail($sformatf("TESTS reads %0d after a core reset with RUN at 0", snap_tests));
+    end while (clk_cycle < timeout);
+    note($sformatf("the intake took %0d words from clk edge %0d after rst_n rose, %0d snapshots in %0d cycles",
+                   intake_taken - taken_before, first_word_edge, snapshots, clk_cycle - release_clk));
+    if (raster_received != received_before)
+      fail($sformatf("%0d output words arrived after a core reset with RUN at 0", raster_received - received_before));
+
+    // Set RUN and expect the whole case
+    ring_write(REG_CONTROL, 8'h01);
+    sb_wait_done(timeout_for(sent_tests));
+    wait_clk(50);
+    take_snapshot();
+    check_tests("RUN set after a core reset");
+    check_drained_status("RUN set after a core reset");
+
+    // Reset the core with RUN at 1 and send a case at once
+    note("core reset with RUN at 1, then a case from the first cycle");
+    assert_resets(1, 0, PLACE_RANDOM, clk_period);
+    release_resets(1);
+    start_case(-1, 0);
+    sb_wait_done(timeout_for(sent_tests));
+    note($sformatf("%s: last word %0d clk edges after rst_n rose", case_name, last_word_clk - release_clk));
+    wait_clk(50);
+    take_snapshot();
+    check_tests("core reset with RUN at 1");
+    check_drained_status("core reset with RUN at 1");
   endtask
 
   // Sweep a reset across the cycles that follow a sampled ring byte
