@@ -168,6 +168,36 @@ context record                   A context is loaded only at its own issue
                                  the two writes never name one context.
 CONTROL writes                   Merged while a transfer is under way, as
                                  below.
+CLEAR and SNAPSHOT               No set order between their handshakes. With
+                                 no CONTROL transfer under way, a CLEAR
+                                 reaches the core before a snapshot requested
+                                 in a later frame. A CLEAR merged behind a
+                                 transfer can arrive after such a snapshot has
+                                 been taken.
+CLEAR and the loop               Decisions issued before the CLEAR still count
+                                 in TESTS after it, while CYCLES and EMPTY
+                                 restart at the next issue, so TESTS can be
+                                 above 0 while CYCLES reads 0.
+CLEAR and a decision or first    The CLEAR wins: that decision is not counted
+issue in one cycle               and that issue does not start CYCLES.
+CONTROL write during a core      Reaches the core with the word that the core
+reset                            fetches after the reset.
+CLEAR and a ring reset           A CLEAR not yet taken by the core is lost.
+SNAPSHOT write near a core       A write while the core is in reset, or up to
+reset                            two edges of ``ring_clk`` after ``rst_n``
+                                 rises, is dropped at once, and SNAPSHOT reads
+                                 0.
+counter reads and a snapshot     A counter read byte by byte can mix two
+                                 snapshots if one arrives between the reads.
+                                 Read SNAPSHOT until bit 0 is 0 after a
+                                 request, then read the counters.
+reset and a port register        A port register can load at the edge at
+                                 which its synchronized reset asserts and
+                                 clear just after it. In gates ``seg_ready``,
+                                 ``out_valid`` or ``ring_out_valid`` can then
+                                 pulse for well under a nanosecond after that
+                                 edge, and a receiver that samples at the
+                                 clock's edges sees it low.
 ===============================  =============================================
 
 Register ring
