@@ -199,3 +199,13 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 120,391 placed
      - 2.157
+   * - r6
+     - frozen, 34977c7, testbench of 06ff66f
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, record within 2%
+     - +0.238 (sign-off)
+     - 0
+     - +0.049 (shift, fast)
+     - as r5, same DEF
+     - 0 (router, DRC, LVS)
+     - 120,391 placed
+     - 2.157

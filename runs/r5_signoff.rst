@@ -73,5 +73,22 @@ are the kit's and were checked at their pins alone. The equivalence with the
 RTL rests on random cycles for 1,109 of 56,206 compare points.
 
 The testbench changed after this run (a check of RUN across a core reset and a
-fix to its credit model), and the function checks were run again on it, as the
-table in ``runs/README.rst`` shows.
+fix to its credit model). Run r6 is ``make signoff`` in a clean checkout of
+commit 06ff66f, with ``build/`` a link to an empty cache folder. It rebuilt the
+block from synthesis to GDS with a final DEF identical to r5's, byte for byte,
+ran the whole sign-off on it with the new testbench and then the project's own
+checks:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS stroker: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   clock_report: PASS
+   reserve_report: PASS 2.641 ns, at least the 1.00 ns kept for the near-parallel ECO
+   utilization: PASS
+   SCAN PASS: 8 chains shifted 2334 cycles
+   RESET X PASS
+
+The lock check was not applicable there only because the clean checkout stood
+outside the project's own folder, where the locked limits are not found; it
+passes in the project.
