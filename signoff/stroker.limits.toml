@@ -87,3 +87,8 @@ load_ff = 50
 figure = "throughput_ratio"
 value = "bench_tests_per_cycle * 28 / min(bench_contexts, 28)"
 min = 0.95
+
+# Outline fixed at RTL freeze: 46% starting utilization at 1.3 to 1, die 3,088.32 x 2,381.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 7355000
