@@ -58,7 +58,7 @@ export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESER
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
-# inputs are the same bytes. Layout stages sign their thread count too, since results follow it.
+# inputs are the same bytes. Stages sign the tool commands that they run, with the thread count, since results follow it.
 define sign
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new || { rm -f $@.new; exit 1; }
@@ -79,8 +79,8 @@ define no_sdc_faults
 	@if grep -E '$(2)' $(LOGS)/$(1).log; then echo "make: $(1): a constraint failed or matched nothing"; exit 1; fi
 endef
 
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SLOW_LIBS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
-LAYOUT_INPUTS := flow/setup.tcl tools/tools.mk tools/pnr_hooks.tcl $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIBS) $(FAST_LIBS) \
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SLOW_LIBS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+LAYOUT_INPUTS := flow/setup.tcl tools/pnr_hooks.tcl $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIBS) $(FAST_LIBS) \
                  $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # Synthesis
@@ -88,7 +88,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).synth.v
 
 $(STAMPS)/synth.sig: FORCE
 	@test -n "$(RTL_FILES)" || { echo "make: no design.json; give RTL_FILES"; exit 1; }
-	$(call sign,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS) $(RTL_INCLUDES) $(UNITS) $(RESERVE_PATTERN) $(RESERVE_NS) threads $(THREADS))
+	$(call sign,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS) $(RTL_INCLUDES) $(UNITS) $(RESERVE_PATTERN) $(RESERVE_NS) $(SYNTH_RUN) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) threads $(THREADS))
 
 $(SYNTH_DIR)/$(DESIGN).synth.v: $(STAMPS)/synth.sig
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
@@ -104,7 +104,7 @@ $(SYNTH_DIR)/$(DESIGN).synth.v: $(STAMPS)/synth.sig
 floorplan: $(LAYOUT)/2_1_floorplan.odb
 
 $(STAMPS)/floorplan.sig: $(SYNTH_DIR)/$(DESIGN).synth.v FORCE
-	$(call sign,$< flow/floorplan.tcl flow/scan.tcl $(LAYOUT_INPUTS),threads $(THREADS))
+	$(call sign,$< flow/floorplan.tcl flow/scan.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sig
 	@mkdir -p $(LAYOUT)
@@ -116,7 +116,7 @@ $(LAYOUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sig
 pdn: $(LAYOUT)/2_2_pdn.odb
 
 $(STAMPS)/pdn.sig: $(LAYOUT)/2_1_floorplan.odb FORCE
-	$(call sign,$< flow/pdn.tcl $(LAYOUT_INPUTS),threads $(THREADS))
+	$(call sign,$< flow/pdn.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/2_2_pdn.odb: $(STAMPS)/pdn.sig
 	$(call timed,2_2_pdn,DB_IN=$(LAYOUT)/2_1_floorplan.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/pdn.tcl)
@@ -125,7 +125,7 @@ $(LAYOUT)/2_2_pdn.odb: $(STAMPS)/pdn.sig
 place: $(LAYOUT)/3_place.odb
 
 $(STAMPS)/place.sig: $(LAYOUT)/2_2_pdn.odb FORCE
-	$(call sign,$< flow/place.tcl flow/scan.tcl $(LAYOUT_INPUTS),threads $(THREADS))
+	$(call sign,$< flow/place.tcl flow/scan.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/3_place.odb: $(STAMPS)/place.sig
 	$(call timed,3_place,DB_IN=$(LAYOUT)/2_2_pdn.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) NETLIST_OUT=$(@:.odb=.v) \
@@ -136,7 +136,7 @@ $(LAYOUT)/3_place.odb: $(STAMPS)/place.sig
 cts: $(LAYOUT)/4_cts.odb
 
 $(STAMPS)/cts.sig: $(LAYOUT)/3_place.odb FORCE
-	$(call sign,$< flow/cts.tcl $(LAYOUT_INPUTS),threads $(THREADS))
+	$(call sign,$< flow/cts.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/4_cts.odb: $(STAMPS)/cts.sig
 	$(call timed,4_cts,DB_IN=$(LAYOUT)/3_place.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/cts.tcl)
@@ -148,7 +148,7 @@ CLOCK_FROM ?= 4_cts
 grt: $(LAYOUT)/5_1_grt.odb
 
 $(STAMPS)/grt.sig: $(LAYOUT)/$(GRT_FROM).odb FORCE
-	$(call sign,$< flow/grt.tcl flow/shift_repair.tcl $(LAYOUT_INPUTS),threads $(THREADS))
+	$(call sign,$< flow/grt.tcl flow/shift_repair.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sig
 	$(call timed,5_1_grt,DB_IN=$(LAYOUT)/$(GRT_FROM).odb DB_OUT=$(@:.odb=_func.odb) DEF_OUT=$(@:.odb=_func.def) \
@@ -160,7 +160,7 @@ $(LAYOUT)/5_1_grt.odb: $(STAMPS)/grt.sig
 route: $(LAYOUT)/5_2_route.odb
 
 $(STAMPS)/route.sig: $(LAYOUT)/5_1_grt.odb FORCE
-	$(call sign,$< flow/route.tcl $(LAYOUT_INPUTS),threads $(THREADS))
+	$(call sign,$< flow/route.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sig
 	$(call timed,5_2_route,DB_IN=$(LAYOUT)/5_1_grt.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/route.tcl)
@@ -169,7 +169,7 @@ $(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sig
 eco: $(LAYOUT)/5_3_eco.odb
 
 $(STAMPS)/eco.sig: $(LAYOUT)/5_2_route.odb FORCE
-	$(call sign,$< flow/timing_eco.tcl $(LAYOUT_INPUTS),threads $(THREADS))
+	$(call sign,$< flow/timing_eco.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/5_3_eco.odb: $(STAMPS)/eco.sig
 	$(call timed,5_3_eco,DB_IN=$(LAYOUT)/5_2_route.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/timing_eco.tcl)
@@ -178,7 +178,7 @@ $(LAYOUT)/5_3_eco.odb: $(STAMPS)/eco.sig
 final: $(LAYOUT)/final.def
 
 $(STAMPS)/final.sig: $(LAYOUT)/$(FINAL_FROM).odb FORCE
-	$(call sign,$< flow/final.tcl $(LAYOUT_INPUTS),threads $(THREADS))
+	$(call sign,$< flow/final.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/final.def: $(STAMPS)/final.sig
 	$(call timed,6_final,DB_IN=$(LAYOUT)/$(FINAL_FROM).odb DEF_OUT=$@ NETLIST_OUT=$(LAYOUT)/final.v \
@@ -258,18 +258,10 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(LAYOUT)/3_place.def
 	$(call timed,early,signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/$(DESIGN).early)
 
-# Equivalence of the placed netlist with the RTL, scan held off; the checker wants real paths and inputs one folder down
+# Equivalence of the placed netlist with the RTL, scan held off
 EQ_DIR := $(BUILD)/equiv
-comma := ,
 equiv: $(LAYOUT)/3_place.odb
-	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	$(call timed,equiv_ref,$(SYNTH_REF) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(RTL_FILES))
-	$(call timed,equiv_netlist,DB_IN=$< NETLIST_OUT=$(EQ_DIR)/in/net.v $(PNR_RUN) tools/equiv/netlist.tcl)
-	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(subst $() $(),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))'))|" \
-	    -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
-	    -e "s|@GOLDEN_X@|$$(grep -qE '$(EQCHECK_DONT_CARE)' $(EQ_DIR)/in/ref.found && echo dont_care || echo free)|" \
-	    tools/equiv/$(DESIGN).yaml.in > $(EQ_DIR)/job.yaml
-	$(call timed,equiv,(cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml))
+	$(call EQUIV_RECIPE,$<,$(RTL_FILES),$(SYNTH_DIR),$(EQ_DIR))
 
 # Layout pictures of the placed and the routed design
 picture: $(REPORTS)/3_place.png $(REPORTS)/final.png
