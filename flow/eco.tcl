@@ -1,8 +1,8 @@
 # Stroker ECO round
 
-# This stage works on the routed database, which a later milestone builds, and on sign-off's parasitics. The patch
-# script named by ECO_PATCH makes the change from the spare-cell islands, at most 300 cells; macros, pins, grid and
-# clock tree stay as they are.
+# This stage works on the routed database of the stepping before it, with sign-off's parasitics of that database.
+# The patch script named by ECO_PATCH makes the change from the spare-cell islands, at most 300 cells; macros, pins,
+# grid and clock tree stay as they are.
 source flow/setup.tcl
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
