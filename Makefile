@@ -54,7 +54,7 @@ export SDC_FILE := $(SDC_FUNC)
 export REPORTS_DIR := $(REPORTS)
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff early equiv check-floorplan flow-ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff early equiv equiv-check check-floorplan flow-ci picture clean FORCE
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
@@ -262,6 +262,11 @@ early: $(LAYOUT)/3_place.def
 EQ_DIR := $(BUILD)/equiv
 equiv: $(LAYOUT)/3_place.odb
 	$(call EQUIV_RECIPE,$<,$(RTL_FILES),$(SYNTH_DIR),$(EQ_DIR))
+
+# Equivalence of any database with any RTL, for an ECO: EQ_DB, EQ_RTL, EQ_SYNTH (synthesis of that RTL) and EQ_OUT
+equiv-check:
+	@test -n "$(EQ_DB)" -a -n "$(EQ_RTL)" -a -n "$(EQ_SYNTH)" -a -n "$(EQ_OUT)" || { echo "make: give EQ_DB, EQ_RTL, EQ_SYNTH and EQ_OUT"; exit 1; }
+	$(call EQUIV_RECIPE,$(EQ_DB),$(EQ_RTL),$(EQ_SYNTH),$(EQ_OUT))
 
 # Layout pictures of the placed and the routed design
 picture: $(REPORTS)/3_place.png $(REPORTS)/final.png
