@@ -54,7 +54,7 @@ export SDC_FILE := $(SDC_FUNC)
 export REPORTS_DIR := $(REPORTS)
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff early equiv equiv-check check-floorplan flow-ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff early equiv equiv-check check-floorplan b-sources b-synth eco1 eco2 b-gds equiv-eco1 equiv-eco2 flow-ci picture clean FORCE
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
@@ -104,7 +104,7 @@ $(SYNTH_DIR)/$(DESIGN).synth.v: $(STAMPS)/synth.sig
 floorplan: $(LAYOUT)/2_1_floorplan.odb
 
 $(STAMPS)/floorplan.sig: $(SYNTH_DIR)/$(DESIGN).synth.v FORCE
-	$(call sign,$< flow/floorplan.tcl flow/scan.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
+	$(call sign,$< flow/floorplan.tcl flow/pin_order.tcl flow/scan.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sig
 	@mkdir -p $(LAYOUT)
@@ -237,11 +237,11 @@ scan: $(SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv
 reset-x: $(RTL_FILES) tb/reset_x_tb.sv
 	$(call timed,reset_x,$(RESET_X_SIM_RUN))
 
-# Sign-off of the routed block, and the project's own checks of what the command does not measure
-# and every check runs, whatever the ones before it gave
+# Sign-off of the routed block and the project's own checks of what the command does not measure. Every check runs,
+# whatever the ones before it gave. SIGNOFF_FLAGS=--release gives a release run.
 signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
 	@mkdir -p $(LOGS); status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	for check in clock-report reserve-report utilization scan reset-x; do \
 	    $(MAKE) --no-print-directory $$check CLOCK_FROM=5_3_eco || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
@@ -267,6 +267,97 @@ equiv: $(LAYOUT)/3_place.odb
 equiv-check:
 	@test -n "$(EQ_DB)" -a -n "$(EQ_RTL)" -a -n "$(EQ_SYNTH)" -a -n "$(EQ_OUT)" || { echo "make: give EQ_DB, EQ_RTL, EQ_SYNTH and EQ_OUT"; exit 1; }
 	$(call EQUIV_RECIPE,$(EQ_DB),$(EQ_RTL),$(EQ_SYNTH),$(EQ_OUT))
+
+# B stepping: each ECO's patch applied to a copy of the frozen sources, ECO 2 on top of ECO 1, and each ECO a stage
+# on the routed database before it
+B := $(BUILD)/b
+B_LAYOUT := $(B)/layout
+B_REPORTS := $(B)/reports
+ECO1_PATCH := eco/eco1_near_parallel.patch
+ECO2_PATCH := eco/eco2_depth_overflow.patch
+B1_RTL := $(patsubst rtl/%,$(B)/eco1/rtl/%,$(RTL_FILES))
+B2_RTL := $(patsubst rtl/%,$(B)/eco2/rtl/%,$(RTL_FILES))
+TB_FILES := $(wildcard tb/*.sv tb/*.svh)
+
+b-sources: $(B)/eco2/applied
+
+$(B)/eco1/applied: $(RTL_FILES) $(TB_FILES) $(ECO1_PATCH)
+	@rm -rf $(B)/eco1 && mkdir -p $(B)/eco1 && cp -r rtl tb $(B)/eco1/
+	patch -p1 -s -d $(B)/eco1 < $(ECO1_PATCH)
+	@touch $@
+
+$(B)/eco2/applied: $(B)/eco1/applied $(ECO2_PATCH)
+	@rm -rf $(B)/eco2 && mkdir -p $(B)/eco2 && cp -r $(B)/eco1/rtl $(B)/eco1/tb $(B)/eco2/
+	patch -p1 -s -d $(B)/eco2 < $(ECO2_PATCH)
+	@touch $@
+
+# Synthesis of each patched RTL, the reference of its ECO's equivalence and sign-off's files.synth
+$(B)/eco1/synth/$(DESIGN).synth.v: $(B)/eco1/applied FORCE
+	@$(MAKE) --no-print-directory synth BUILD=$(B)/eco1 RTL_FILES="$(B1_RTL)"
+
+$(B)/eco2/synth/$(DESIGN).synth.v: $(B)/eco2/applied FORCE
+	@$(MAKE) --no-print-directory synth BUILD=$(B)/eco2 RTL_FILES="$(B2_RTL)"
+
+b-synth: $(B)/eco1/synth/$(DESIGN).synth.v $(B)/eco2/synth/$(DESIGN).synth.v
+
+# ECO 1 on the A stepping's routed database: the patch, incremental routing, the timing ECO and the final views
+eco1: $(B_LAYOUT)/eco1_final.def
+
+$(STAMPS)/eco1.sig: $(LAYOUT)/5_3_eco.odb FORCE
+	$(call sign,$< flow/eco.tcl eco/eco1.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
+
+$(B_LAYOUT)/6_1_eco1.odb: $(STAMPS)/eco1.sig
+	@mkdir -p $(B_LAYOUT) $(B_REPORTS)
+	$(call timed,6_1_eco1,DB_IN=$(LAYOUT)/5_3_eco.odb ECO_PATCH=eco/eco1.tcl ECO_STAGE=6_1_eco1 DB_OUT=$@ \
+	    DEF_OUT=$(@:.odb=.def) REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/eco.tcl)
+
+$(STAMPS)/eco1_timing.sig: $(B_LAYOUT)/6_1_eco1.odb FORCE
+	$(call sign,$< flow/timing_eco.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
+
+$(B_LAYOUT)/6_2_eco1_timing.odb: $(STAMPS)/eco1_timing.sig
+	$(call timed,6_2_eco1_timing,DB_IN=$(B_LAYOUT)/6_1_eco1.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
+	    REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/timing_eco.tcl)
+
+$(B_LAYOUT)/eco1_final.def: $(B_LAYOUT)/6_2_eco1_timing.odb flow/final.tcl
+	@mkdir -p $(B_REPORTS)/eco1
+	$(call timed,6_2_eco1_final,DB_IN=$< DEF_OUT=$@ NETLIST_OUT=$(B_LAYOUT)/eco1_final.v \
+	    SPEF_OUT=$(B_LAYOUT)/eco1_final.spef REPORTS_DIR=$(B_REPORTS)/eco1 $(PNR_RUN) flow/final.tcl)
+
+# ECO 2 on the database after ECO 1
+eco2: $(B_LAYOUT)/final.def
+
+$(STAMPS)/eco2.sig: $(B_LAYOUT)/6_2_eco1_timing.odb FORCE
+	$(call sign,$< flow/eco.tcl eco/eco2.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
+
+$(B_LAYOUT)/6_3_eco2.odb: $(STAMPS)/eco2.sig
+	$(call timed,6_3_eco2,DB_IN=$(B_LAYOUT)/6_2_eco1_timing.odb ECO_PATCH=eco/eco2.tcl ECO_STAGE=6_3_eco2 DB_OUT=$@ \
+	    DEF_OUT=$(@:.odb=.def) REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/eco.tcl)
+
+$(STAMPS)/eco2_timing.sig: $(B_LAYOUT)/6_3_eco2.odb FORCE
+	$(call sign,$< flow/timing_eco.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
+
+$(B_LAYOUT)/6_4_eco2_timing.odb: $(STAMPS)/eco2_timing.sig
+	$(call timed,6_4_eco2_timing,DB_IN=$(B_LAYOUT)/6_3_eco2.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
+	    REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/timing_eco.tcl)
+
+$(B_LAYOUT)/final.def: $(B_LAYOUT)/6_4_eco2_timing.odb flow/final.tcl
+	$(call timed,6_4_eco2_final,DB_IN=$< DEF_OUT=$@ NETLIST_OUT=$(B_LAYOUT)/final.v SPEF_OUT=$(B_LAYOUT)/final.spef \
+	    REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/final.tcl)
+
+b-gds: $(B_LAYOUT)/final.gds
+
+$(B_LAYOUT)/final.gds: $(B_LAYOUT)/final.def scripts/def2gds.py $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SC_GDS) $(MACRO_GDS)
+	$(call timed,b_gds,$(PYTHON_EXE) scripts/def2gds.py --def $< \
+	    $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(SC_GDS) $(MACRO_GDS),--gds $(gds)) \
+	    --map $(PLATFORM_DIR)/sg13g2.map --lyt $(PLATFORM_DIR)/sg13g2.lyt --out $@)
+
+# Equivalence of each ECO's routed netlist with its patched RTL
+equiv-eco1: $(B_LAYOUT)/6_2_eco1_timing.odb $(B)/eco1/synth/$(DESIGN).synth.v
+	$(call EQUIV_RECIPE,$<,$(B1_RTL),$(B)/eco1/synth,$(B)/equiv_eco1)
+
+equiv-eco2: $(B_LAYOUT)/6_4_eco2_timing.odb $(B)/eco2/synth/$(DESIGN).synth.v
+	$(call EQUIV_RECIPE,$<,$(B2_RTL),$(B)/eco2/synth,$(B)/equiv_eco2)
 
 # Layout pictures of the placed and the routed design
 picture: $(REPORTS)/3_place.png $(REPORTS)/final.png

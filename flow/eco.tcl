@@ -1,32 +1,76 @@
-# Stroker ECO round
+# Stroker functional ECO
 
-# This stage works on the routed database of the stepping before it, with sign-off's parasitics of that database.
-# The patch script named by ECO_PATCH makes the change from the spare-cell islands, at most 300 cells; macros, pins,
-# grid and clock tree stay as they are.
+# This stage works on the routed database of the stepping before it. The patch script named by ECO_PATCH makes the
+# netlist change from the spare-cell islands first, at most 300 cells; macros, pins, grid and clock tree stay as
+# they are.
 source flow/setup.tcl
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
+set reports $::env(REPORTS_DIR)
+set stage $::env(ECO_STAGE)
+set block [ord::get_db_block]
 
-# Hold every cell of the frozen design in place
+# Read the constraints again behind the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+apply_flow_margins
+set_propagated_clock [all_clocks]
+puts [format "$stage: worst setup slack %.3f ns, worst hold slack %.3f ns before the change (estimated wires)" \
+    [worst_slack -max] [worst_slack -min]]
+
+# Hold every placed cell of the start database where it is
 set frozen {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend frozen $inst
     }
 }
+set start_cells [llength [$block getInsts]]
 
-# Apply the patch between the incremental global routes
+# Make the netlist change between the incremental global routes
 remove_fillers
 global_route -start_incremental
+set ::eco_insts {}
+set ::eco_nets {}
 source $::env(ECO_PATCH)
-detailed_placement
-global_route -end_incremental
-detailed_route
-foreach inst $frozen {
-    $inst setPlacementStatus PLACED
+
+# Legalize only the new cells: the patch leaves them PLACED beside their pins, and the frozen cells stay LOCKED
+set added 0
+foreach inst [lsort -unique $::eco_insts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        incr added
+    }
 }
+detailed_placement
+check_placement -verbose
+puts "$stage: $added cells to legalize, [llength [lsort -unique $::eco_nets]] nets changed"
+
+# Drop the wires of every changed net, so that both routers route it again from its new pins
+set rerouted 0
+foreach net [lsort -unique $::eco_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+global_route -end_incremental
+puts "$stage: $rerouted wires removed for routing again"
+
+# Route the changed nets, with fillers back in the rows first
+foreach inst $frozen {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/${stage}_antenna.rpt]
+global_connect
+
+estimate_parasitics -global_routing
+puts [format "$stage: worst setup slack %.3f ns, worst hold slack %.3f ns, %d antenna violations, %d cells before, %d after" \
+    [worst_slack -max] [worst_slack -min] $antennas $start_cells [llength [$block getInsts]]]
 
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)
