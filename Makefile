@@ -359,14 +359,29 @@ equiv-eco1: $(B_LAYOUT)/6_2_eco1_timing.odb $(B)/eco1/synth/$(DESIGN).synth.v
 equiv-eco2: $(B_LAYOUT)/6_4_eco2_timing.odb $(B)/eco2/synth/$(DESIGN).synth.v
 	$(call EQUIV_RECIPE,$<,$(B2_RTL),$(B)/eco2/synth,$(B)/equiv_eco2)
 
-# Layout pictures of the placed and the routed design
-picture: $(REPORTS)/3_place.png $(REPORTS)/final.png
+# Layout pictures of the placed and the routed design, and of the placed design by unit
+picture: $(REPORTS)/3_place.png $(REPORTS)/final.png $(REPORTS)/3_place_units.png
 
 $(REPORTS)/3_place.png: $(LAYOUT)/3_place.odb flow/picture.tcl
 	$(call timed,picture,DEF_IN=$(LAYOUT)/3_place.def IMAGE_OUT=$@ $(VIEWER_RUN) flow/picture.tcl)
 
 $(REPORTS)/final.png: $(LAYOUT)/final.def flow/picture.tcl
 	$(call timed,picture_final,DEF_IN=$< IMAGE_OUT=$@ $(VIEWER_RUN) flow/picture.tcl)
+
+# Units in colour on the placed cells, with the clock trunk and H-tree taken from the routed design, in full size and
+# about 600 px wide
+$(REPORTS)/3_place_units.png: $(LAYOUT)/3_place.odb $(LAYOUT)/final.def scripts/unit_picture.py
+	$(call timed,picture_units,$(PYTHON_EXE) scripts/unit_picture.py --def $(LAYOUT)/3_place.def \
+	    --clock-def $(LAYOUT)/final.def $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    --out $@ --small-out $(@:.png=_small.png))
+
+# Macros and power grid of a stepping's DEF against the A stepping's
+FROZEN_REFERENCE ?= $(LAYOUT)/final.def
+FROZEN_DEF ?= $(B_LAYOUT)/final.def
+.PHONY: check-frozen
+check-frozen:
+	$(call timed,check_frozen,$(PYTHON_EXE) scripts/check_frozen.py --reference $(FROZEN_REFERENCE) \
+	    --def $(FROZEN_DEF) $(addprefix --macro ,$(MACROS)))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff
