@@ -14,7 +14,8 @@ row stands beside this table.
      - Stage reached
      - WNS (ns)
      - TNS (ns)
-     - Hold (ns)
+     - Hold func (ns)
+     - Hold shift (ns)
      - Overflow
      - DRC
      - Cells
@@ -24,6 +25,7 @@ row stands beside this table.
      - synthesis
      - +0.007 (estimate)
      - 0
+     - --
      - --
      - --
      - --
@@ -37,6 +39,7 @@ row stands beside this table.
      - --
      - --
      - --
+     - --
      - 102,503
      - 1.810
    * - p1
@@ -44,6 +47,7 @@ row stands beside this table.
      - placement with repair
      - +0.153
      - 0
+     - not run
      - not run
      - 0.099 (placer)
      - not run
@@ -54,6 +58,7 @@ row stands beside this table.
      - global route of p1
      - +0.046
      - 0
+     - not run
      - not run
      - 664 tracks
      - not run
@@ -67,6 +72,7 @@ row stands beside this table.
      - --
      - --
      - --
+     - --
      - 89,423
      - 1.530
    * - p2
@@ -74,6 +80,7 @@ row stands beside this table.
      - placement with repair
      - +0.224
      - 0
+     - not run
      - not run
      - 0.099 (placer)
      - not run
@@ -85,6 +92,7 @@ row stands beside this table.
      - +0.117
      - 0
      - not run
+     - not run
      - 0.099 (placer)
      - not run
      - as s3 with ties and buffers
@@ -94,6 +102,7 @@ row stands beside this table.
      - global route of p3
      - -0.302
      - -0.818
+     - not run
      - not run
      - 1,285 tracks
      - not run
@@ -105,6 +114,7 @@ row stands beside this table.
      - +0.158
      - 0
      - not run
+     - not run
      - 0.099 (placer)
      - not run
      - as p3 with 88 spare cells
@@ -114,6 +124,7 @@ row stands beside this table.
      - global route of five placements, trial d taken
      - +0.130 (placed, d)
      - 0
+     - not run
      - not run
      - 9 tracks over the reserve (d)
      - not run
@@ -126,6 +137,7 @@ row stands beside this table.
      - --
      - --
      - --
+     - --
      - not run
      - --
      - --
@@ -134,7 +146,8 @@ row stands beside this table.
      - one tree through the clock gates, balanced
      - +0.020
      - 0
-     - +0.049
+     - +0.049 (placed tree)
+     - not run
      - --
      - not run
      - 8,789 clock buffers
@@ -144,7 +157,8 @@ row stands beside this table.
      - c2 with the wide clock gates split
      - +0.210
      - 0
-     - +0.046
+     - +0.046 (placed tree)
+     - not run
      - 35 tracks over the reserve
      - 0 (router)
      - 1,055 gate copies
@@ -154,7 +168,8 @@ row stands beside this table.
      - routed, GDS, first whole sign-off (stopped in DRC)
      - +0.291 (sign-off)
      - 0
-     - +0.032 (shift, fast)
+     - not recorded
+     - +0.032 (fast)
      - 0
      - 0 (router)
      - 425,343 with fillers
@@ -164,7 +179,8 @@ row stands beside this table.
      - routed, GDS, whole sign-off (three runs)
      - -0.359 (shift recovery)
      - --
-     - +0.045
+     - not recorded
+     - +0.045 (fast)
      - 64 to 441 tracks over the reserve
      - 0 (router, DRC, LVS)
      - --
@@ -174,6 +190,7 @@ row stands beside this table.
      - routed, GDS, whole sign-off
      - -0.128 (sign-off)
      - -0.324
+     - --
      - --
      - 28 tracks over the reserve
      - 0 (router)
@@ -185,6 +202,7 @@ row stands beside this table.
      - +0.136 (sign-off)
      - 0
      - +0.065 (fast)
+     - not run
      - 63 tracks over the reserve
      - 0 (router)
      - --
@@ -194,7 +212,8 @@ row stands beside this table.
      - routed, GDS, whole sign-off: SIGNOFF PASS
      - +0.238 (sign-off)
      - 0
-     - +0.049 (shift, fast)
+     - +0.078 (fast)
+     - +0.049 (fast)
      - 44 tracks over the reserve, none over capacity
      - 0 (router, DRC, LVS)
      - 120,391 placed
@@ -204,7 +223,8 @@ row stands beside this table.
      - ``make signoff`` from a clean checkout: SIGNOFF PASS, record within 2%
      - +0.238 (sign-off)
      - 0
-     - +0.049 (shift, fast)
+     - +0.078 (fast)
+     - +0.049 (fast)
      - as r5, same DEF
      - 0 (router, DRC, LVS)
      - 120,391 placed
