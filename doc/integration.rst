@@ -66,3 +66,16 @@ wires into the block's inputs with a diode next to each pin, as it does for
 any abstract without them. No routing blockage lies over the block apart from
 the whole of Metal1 to TopMetal1, so the top may route on TopMetal2 anywhere
 over it.
+
+Fill and density
+----------------
+
+The block carries no metal or active fill. Its rows are closed with the kit's
+filler cells, and the kit's main and extra DRC rules pass on its GDS without
+fill (run d1), but the density rules were not run on it. The top must fill
+Activ, GatPoly, Metal1 to Metal5 and TopMetal1 over the whole block, outside the
+cells and the macros, and check density on the chip. Inside the block, the
+macros' area (1.53 mm2, 21% of the die) has no fill of its own, and the
+channels and the port strips are the largest areas of empty rows. TopMetal2
+over the block is the top's own, so its density is met by the top's wires and
+fill.
