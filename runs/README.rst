@@ -229,3 +229,25 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 120,391 placed
      - 2.157
+   * - d1
+     - frozen, 34977c7
+     - the kit's extra DRC rules on the GDS of r5 and r6
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0 (862 rules)
+     - --
+     - --
+   * - r7
+     - frozen, 34977c7, commit 19e6afe
+     - ``make signoff`` with ``--release`` from a clean checkout: SIGNOFF PASS, lock judged
+     - +0.238 (sign-off)
+     - 0
+     - +0.078 (fast)
+     - +0.049 (fast)
+     - as r5, same DEF
+     - 0 (router, DRC, LVS)
+     - 120,391 placed
+     - 2.157
