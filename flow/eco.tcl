@@ -5,7 +5,7 @@
 # they are.
 source flow/setup.tcl
 set reports $::env(REPORTS_DIR)
-set stage $::env(ECO_STAGE)
+set eco_stage $::env(ECO_STAGE)
 set block [ord::get_db_block]
 
 # Read the constraints again behind the tree
@@ -13,21 +13,32 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 apply_flow_margins
 set_propagated_clock [all_clocks]
-puts [format "$stage: worst setup slack %.3f ns, worst hold slack %.3f ns before the change (estimated wires)" \
+puts [format "$eco_stage: worst setup slack %.3f ns, worst hold slack %.3f ns before the change (estimated wires)" \
     [worst_slack -max] [worst_slack -min]]
 
-# Hold every placed cell of the start database where it is
+# Count the cells without fillers
+proc count_cells {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+set start_cells [count_cells $block]
+
+# Take the fillers out, then hold every placed cell of the start database where it is
+remove_fillers
 set frozen {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend frozen $inst
+        lappend frozen [$inst getName]
     }
 }
-set start_cells [llength [$block getInsts]]
 
 # Make the netlist change between the incremental global routes
-remove_fillers
 global_route -start_incremental
 set ::eco_insts {}
 set ::eco_nets {}
@@ -42,7 +53,7 @@ foreach inst [lsort -unique $::eco_insts] {
 }
 detailed_placement
 check_placement -verbose
-puts "$stage: $added cells to legalize, [llength [lsort -unique $::eco_nets]] nets changed"
+puts "$eco_stage: $added cells to legalize, [llength [lsort -unique $::eco_nets]] nets changed"
 
 # Drop the wires of every changed net, so that both routers route it again from its new pins
 set rerouted 0
@@ -53,24 +64,25 @@ foreach net [lsort -unique $::eco_nets] {
     }
 }
 global_route -end_incremental
-puts "$stage: $rerouted wires removed for routing again"
+puts "$eco_stage: $rerouted wires removed for routing again"
 
 # Route the changed nets, with fillers back in the rows first
-foreach inst $frozen {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $frozen {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
-set antennas [check_antennas -report_file $reports/${stage}_antenna.rpt]
+detailed_route -output_drc $reports/${eco_stage}_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/${eco_stage}_antenna.rpt]
 global_connect
 
 estimate_parasitics -global_routing
-puts [format "$stage: worst setup slack %.3f ns, worst hold slack %.3f ns, %d antenna violations, %d cells before, %d after" \
-    [worst_slack -max] [worst_slack -min] $antennas $start_cells [llength [$block getInsts]]]
+puts [format "$eco_stage: worst setup slack %.3f ns, worst hold slack %.3f ns, %d antenna violations, %d cells before, %d after, without fillers" \
+    [worst_slack -max] [worst_slack -min] $antennas $start_cells [count_cells $block]]
 
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)
