@@ -44,7 +44,14 @@ set ::eco_insts {}
 set ::eco_nets {}
 source $::env(ECO_PATCH)
 
-# Legalize only the new cells: the patch leaves them PLACED beside their pins, and the frozen cells stay LOCKED
+# Legalize only the new cells: the patch leaves them PLACED beside their pins, and every frozen cell that is left,
+# spares included, is LOCKED again
+foreach name $frozen {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 set added 0
 foreach inst [lsort -unique $::eco_insts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

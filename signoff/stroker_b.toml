@@ -5,21 +5,23 @@ name = "stroker-$variant"
 design = "design_b.json"
 
 # The B stepping is judged after ECO 2, against the database after ECO 1. ECO 1 alone is judged against the A
-# stepping with -D variant=b1 -D start=build/layout/final.def -D layout=eco1_final.
+# stepping with -D variant=b1 -D start=build/layout/final.def -D layout=eco1_final -D eco=eco1.
 [vars]
 variant = "b"
 start = "build/b/layout/eco1_final.def"
 layout = "final"
+eco = "eco2"
 
 [files]
-synth = "build/b/eco2/synth/stroker.synth.v"
+synth = "build/b/$eco/synth/stroker.synth.v"
 def = "build/b/layout/$layout.def"
 gds = "build/b/layout/final.gds"
 
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "an ECO keeps the macros, pins, outline, grid and clock tree, and moves no placed cell"
+except = ["spare_decide_*", "spare_ring_*"]
+reason = "an ECO keeps the macros, pins, outline, grid and clock tree, and moves no placed cell; the tie cells of the spare cells that an ECO uses are removed"
 
 [[goal]]
 figure = "cells_added"
