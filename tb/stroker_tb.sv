@@ -20,6 +20,10 @@ module stroker_tb;
   localparam logic [7:0] REG_CYCLES = 8'h08;
   localparam logic [7:0] REG_EMPTY = 8'h0C;
 
+  // Output buffer and piece queue sizes
+  localparam int OUT_BUFFER_WORDS = 256;
+  localparam int QUEUE_PIECES = 8;
+
   // Minimum reset length in cycles of each clock
   localparam int RESET_CLK_CYCLES = 8;
   localparam int RESET_RING_CYCLES = 4;
@@ -296,14 +300,10 @@ module stroker_tb;
     return 1;
   endfunction
 
-  task automatic load_case(input string name);
+  // Read the four files of a case into the case arrays
+  task automatic read_case(input string name);
     string stem = {"tests/cases/", name};
-    int words = 0;
-    int paths = 0;
-    int last_path = 0;
     case_name = name;
-
-    // Read the four files
     foreach (case_meta[i]) case_meta[i] = '0;
     if (!file_exists({stem, ".meta.hex"}) || !file_exists({stem, ".in.hex"}) || !file_exists({stem, ".exp.hex"}) ||
         !file_exists({stem, ".piece.hex"})) begin
@@ -335,6 +335,14 @@ module stroker_tb;
     $readmemh({stem, ".in.hex"}, case_in, 0, case_in_count - 1);
     $readmemh({stem, ".exp.hex"}, case_exp, 0, case_exp_count - 1);
     $readmemh({stem, ".piece.hex"}, case_piece, 0, case_piece_count - 1);
+  endtask
+
+  // Index the pieces and paths of the case arrays and check them against each other
+  task automatic index_case();
+    int words = 0;
+    int paths = 0;
+    int last_path = 0;
+    string name = case_name;
 
     // Index pieces and paths
     for (int p = 0; p <= case_path_count; p++) path_first_piece[p] = case_piece_count;
@@ -378,6 +386,11 @@ module stroker_tb;
                    name, case_in_count, case_exp_count, case_piece_count, case_path_count, case_tests));
   endtask
 
+  task automatic load_case(input string name);
+    read_case(name);
+    index_case();
+  endtask
+
   function automatic int paths_for_words(input int words);
     int total = 0;
     for (int p = 0; p < case_path_count; p++) begin
@@ -403,6 +416,8 @@ module stroker_tb;
   int sb_lowest_open = 0;
   int sb_last_piece [0:31] = '{default: -1};
   bit piece_done [0:MAX_PIECES-1];
+  int piece_context [0:MAX_PIECES-1];
+  longint piece_end_seq [0:MAX_PIECES-1];
   int path_received [0:MAX_PATHS-1];
   longint path_end_seq [0:MAX_PATHS-1];
   logic [207:0] context_words [0:31][0:MAX_PIECE_WORDS-1];
@@ -502,6 +517,8 @@ module stroker_tb;
     end
 
     piece_done[found] = 1;
+    piece_context[found] = context_field;
+    piece_end_seq[found] = word_seq;
     sb_matched++;
     sb_last_piece[context_field] = found;
     while (sb_lowest_open < sb_piece_end && piece_done[sb_lowest_open]) sb_lowest_open++;
@@ -1151,9 +1168,98 @@ module stroker_tb;
     end
   endtask
 
+  // Build a case of one-test pieces from the corners case: its one-piece segments that pass at once, repeated,
+  // then its first cubic that splits at a single root into two such pieces. Each is a path of its own, led by
+  // the path parameters word in force for it.
+  task automatic build_stall_case(input int fillers);
+    logic [159:0] filler_in [$];
+    logic [207:0] filler_exp [$];
+    logic [159:0] cubic_in [$];
+    logic [207:0] cubic_exp [$];
+    int parameters = -1;
+    int path = 0;
+    bit starts = 1;
+
+    // Find the paths of a single segment whose pieces all take one test
+    load_case("corners");
+    for (int i = 0; i < case_in_count; i++) begin
+      int first;
+      int pieces;
+      if (case_in[i][159:157] == 3'd2) parameters = i;
+      if (case_in[i][159:157] > 3'd1) continue;
+      first = path_first_piece[path];
+      pieces = path_first_piece[path + 1] - first;
+      if (starts && case_in[i][156] && parameters >= 0) begin
+        if (pieces == 1 && piece_tests(first) == 1) begin
+          filler_in.push_back(case_in[parameters]);
+          filler_in.push_back(case_in[i]);
+          filler_exp.push_back(case_exp[piece_first[first]]);
+        end else if (pieces == 2 && case_in[i][159:157] == 3'd1 && piece_tests(first) == 1 &&
+                     piece_tests(first + 1) == 1 && cubic_in.size() == 0) begin
+          cubic_in.push_back(case_in[parameters]);
+          cubic_in.push_back(case_in[i]);
+          cubic_exp.push_back(case_exp[piece_first[first]]);
+          cubic_exp.push_back(case_exp[piece_first[first + 1]]);
+        end
+      end
+      starts = case_in[i][156];
+      if (case_in[i][156]) path++;
+    end
+    if (filler_exp.size() == 0 || cubic_exp.size() == 0) begin
+      fail("the corners case holds no one-test segment or no one-root cubic with two one-test pieces");
+      return;
+    end
+    note($sformatf("%0d one-test segments and a one-root cubic taken from the corners case", filler_exp.size()));
+
+    // Join them, with tags that follow the path index
+    case_name = "stall";
+    case_in_count = 0;
+    case_exp_count = 0;
+    case_piece_count = 0;
+    for (int t = 0; t <= fillers; t++) begin
+      int k = t % filler_exp.size();
+      int count = t < fillers ? 1 : 2;
+      for (int j = 0; j < count; j++) begin
+        logic [207:0] word = t < fillers ? filler_exp[k] : cubic_exp[j];
+        word[201:197] = 5'(t % 32);
+        case_exp[case_exp_count] = word;
+        case_piece[case_piece_count] = {32'd1, 16'(t), 16'd1};
+        case_exp_count++;
+        case_piece_count++;
+      end
+      case_in[case_in_count] = t < fillers ? filler_in[2 * k] : cubic_in[0];
+      case_in[case_in_count + 1] = t < fillers ? filler_in[2 * k + 1] : cubic_in[1];
+      case_in_count += 2;
+    end
+    case_path_count = fillers + 1;
+    case_tests = case_piece_count;
+    index_case();
+  endtask
+
+  // Check that the pieces waiting in the queue went to contexts in the order in which the contexts became free.
+  // The contexts in question hold the pieces just ahead of the queue, and each becomes free with its word.
+  task automatic check_queue_handover(input int queued, input int holders);
+    int order [$];
+    bit distinct [0:31] = '{default: 0};
+    for (int i = queued - holders; i < queued; i++) begin
+      int place = 0;
+      while (place < order.size() && piece_end_seq[order[place]] < piece_end_seq[i]) place++;
+      order.insert(place, i);
+      if (distinct[piece_context[i]]) fail($sformatf("context %0d held two of the pieces ahead of the queue", piece_context[i]));
+      distinct[piece_context[i]] = 1;
+    end
+    for (int k = 0; k < QUEUE_PIECES && queued + k < case_piece_count; k++) begin
+      if (piece_context[queued + k] != piece_context[order[k]])
+        fail($sformatf("queued piece %0d went to context %0d, expected context %0d, which became free in place %0d",
+                       queued + k, piece_context[queued + k], piece_context[order[k]], k + 1));
+    end
+  endtask
+
   task automatic test_credit();
     int paths;
     int words;
+    int held;
+    longint received_start;
     note("credits withheld for 2,000 cycles in mid-workload");
     raster_steady();
     load_case("workload");
@@ -1171,6 +1277,33 @@ module stroker_tb;
     take_snapshot();
     check_tests("credit");
     check_drained_status("credit");
+
+    // Withhold credits while one-test pieces fill the output buffer, then every context with replays, then the
+    // piece queue, whose last two entries are the pieces of a one-root cubic. The stroker first uses up the
+    // credits it holds, and each piece leaves as one word.
+    note("credits withheld while one-test pieces fill the output buffer, the loop and the piece queue");
+    read_register(REG_CONTEXTS, contexts);
+    raster_hold = 1;
+    wait_clk(20);
+    held = int'(link_credits - link_words);
+    build_stall_case(held + OUT_BUFFER_WORDS + int'(contexts) + QUEUE_PIECES - 2);
+    received_start = raster_received;
+    start_case(-1, 0);
+
+    // Wait until curve analysis has taken the last intake word and cut the last segments
+    wait (intake_queue.size() == 0);
+    do take_snapshot(); while (!snap_status[2]);
+    wait_clk(500);
+    if (raster_received - received_start != held)
+      fail($sformatf("%0d words left on %0d held credits", raster_received - received_start, held));
+    note($sformatf("%0d words sent on held credits, returning credits", held));
+    raster_hold = 0;
+    sb_wait_done(timeout_for(sent_tests));
+    check_queue_handover(case_piece_count - QUEUE_PIECES, int'(contexts));
+    wait_clk(50);
+    take_snapshot();
+    check_tests("one-test pieces behind withheld credits");
+    check_drained_status("one-test pieces behind withheld credits");
   endtask
 
   task automatic test_core_reset();
