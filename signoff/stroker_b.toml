@@ -77,8 +77,9 @@ reason = "request, acknowledge and fetch of the control and snapshot handshakes,
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_ring_side.control_run", "u_ring.u_ring_side.control_clear", "u_ring.u_core_side.snapshot_data"]
-reason = "control word and status snapshot, held stable by their sender while the synchronized request or acknowledge enables their capture"
+from = ["u_ring.u_ring_side.control_run", "u_ring.u_ring_side.control_clear", "u_ring.u_ring_side.control_overflow_clear",
+        "u_ring.u_core_side.snapshot_data"]
+reason = "control word, with the depth-overflow clear, and status snapshot, held stable by their sender while the synchronized request or acknowledge enables their capture"
 
 # Functional outputs still toggle in shift, so they keep their functional budgets there
 [[timing.port]]
