@@ -54,7 +54,7 @@ export SDC_FILE := $(SDC_FUNC)
 export REPORTS_DIR := $(REPORTS)
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff early equiv equiv-check check-floorplan b-sources b-synth eco1 eco2 b-gds equiv-eco1 equiv-eco2 flow-ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff early equiv equiv-check check-floorplan handoff b-sources b-synth eco1 eco2 b-gds equiv-eco1 equiv-eco2 flow-ci picture clean FORCE
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
@@ -246,6 +246,75 @@ signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
 	    $(MAKE) --no-print-directory $$check CLOCK_FROM=5_3_eco || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
 
+# Hand-off views of a stepping: its layout folder, the database that its final views came from, and the sign-off run
+# that judged it. For B: STEPPING=B STEPPING_LAYOUT=$(B_LAYOUT) STEPPING_DB=$(B_LAYOUT)/6_4_eco2_timing.odb and
+# STEPPING_SIGNOFF for the folder of its sign-off run.
+STEPPING ?= A
+STEPPING_LAYOUT ?= $(LAYOUT)
+STEPPING_DB ?= $(STEPPING_LAYOUT)/$(FINAL_FROM).odb
+STEPPING_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF := $(BUILD)/handoff/$(STEPPING)
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(foreach macro,$(MACROS),$(call view,lib/$(macro)_typ_1p20V_25C.lib))
+corner_libs = $(if $(filter slow%,$(1)),$(SLOW_LIBS),$(if $(filter typ%,$(1)),$(TYP_LIBS),$(FAST_LIBS)))
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEFS) \
+                 $(HANDOFF_LIBS) $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+HANDOFF_RUN = DB_IN=$(STEPPING_DB) $(PNR_RUN) flow/handoff.tcl
+handoff: $(HANDOFF)/check_views.log
+
+$(HANDOFF)/$(DESIGN).gds: $(STEPPING_LAYOUT)/final.gds
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(STEPPING_LAYOUT)/final.v
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef: $(STEPPING_DB) flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(call timed,handoff_$(STEPPING)_abstract,HANDOFF_STEP=abstract LEF_OUT=$@ $(HANDOFF_RUN))
+
+# The views take sign-off's parasitics, and only from a run that judged this very DEF. The router's own extraction
+# reads 2.5% more capacitance than sign-off's.
+$(HANDOFF_SPEFS) &: $(STEPPING_LAYOUT)/final.def $(STEPPING_SIGNOFF)/report.json
+	@mkdir -p $(HANDOFF)
+	@hash=$$(sha256sum < $(STEPPING_LAYOUT)/final.def | cut -d' ' -f1); grep -q "$$hash" $(STEPPING_SIGNOFF)/report.json || \
+	    { echo "make: $(STEPPING_SIGNOFF) did not judge $(STEPPING_LAYOUT)/final.def; run the sign-off on it first"; exit 1; }
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(STEPPING_SIGNOFF)/parasitics/$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).spef &&) true
+
+# Timing model of each corner, written in a session of its own from the functional mode without port drivers
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(STEPPING_DB) flow/handoff.tcl $(SDC_FILES)
+	$(call timed,handoff_$(STEPPING)_$*,HANDOFF_STEP=model CORNER=$* CORNER_LIBS="$(call corner_libs,$*)" \
+	    SPEF_IN=$< SDC_FILE=$(SDC_FUNC) LIBERTY_OUT=$@ $(HANDOFF_RUN))
+	$(call no_sdc_faults,handoff_$(STEPPING)_$*,$(PNR_SDC_FAULTS))
+
+# Constraints of each mode as the timer read them at the flow's corners
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF_SPEFS) $(STEPPING_DB) flow/handoff.tcl $(SDC_FILES)
+	$(call timed,handoff_$(STEPPING)_$*_sdc,HANDOFF_STEP=sdc SDC_FILE=$< SDC_OUT=$@ \
+	    SPEF_SLOW=$(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef SPEF_FAST=$(HANDOFF)/$(DESIGN)_fast_1p32V_m40C.spef \
+	    $(HANDOFF_RUN))
+	$(call no_sdc_faults,handoff_$(STEPPING)_$*_sdc,$(PNR_SDC_FAULTS))
+
+# Views held to the layout: the abstract against the DEF, then at each corner the block measured and the model
+# timed as a top does
+define check_corner
+$(call timed,handoff_$(STEPPING)_check_$(1)_block,CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" \
+    DB_IN=$(STEPPING_DB) SPEF_IN=$(HANDOFF)/$(DESIGN)_$(1).spef SDC_FILE=$(SDC_FUNC) ARCS_OUT=$(HANDOFF)/check/$(1).arcs \
+    $(PNR_RUN) scripts/check_views.tcl)
+$(call timed,handoff_$(STEPPING)_check_$(1)_model,CORNER=$(1) LIBERTY_IN=$(HANDOFF)/$(DESIGN)_$(1).lib \
+    ARCS_IN=$(HANDOFF)/check/$(1).arcs $(PNR_RUN) scripts/check_views.tcl)
+
+endef
+$(HANDOFF)/check_views.log: $(HANDOFF_VIEWS) $(STEPPING_LAYOUT)/final.def scripts/check_views.tcl
+	@mkdir -p $(HANDOFF)/check
+	$(call timed,handoff_$(STEPPING)_check_abstract,LEF_IN=$(HANDOFF)/$(DESIGN).lef DEF_IN=$(STEPPING_LAYOUT)/final.def \
+	    $(PNR_RUN) scripts/check_views.tcl)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call check_corner,$(corner)))
+	@grep -h '^check_views:' $(LOGS)/handoff_$(STEPPING)_check_abstract.log \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(LOGS)/handoff_$(STEPPING)_check_$(corner)_block.log \
+	    $(LOGS)/handoff_$(STEPPING)_check_$(corner)_model.log) > $@
+
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(call timed,check_floorplan,DB_IN=$< $(PNR_RUN) scripts/check_floorplan.tcl)
@@ -300,7 +369,8 @@ $(B)/eco2/synth/$(DESIGN).synth.v: $(B)/eco2/applied FORCE
 
 b-synth: $(B)/eco1/synth/$(DESIGN).synth.v $(B)/eco2/synth/$(DESIGN).synth.v
 
-# ECO 1 on the A stepping's routed database: the patch, incremental routing, the timing ECO and the final views
+# ECO 1 on the A stepping's routed database: the patch, incremental routing, the timing ECO in func and then in shift,
+# where ring_clk and clk are one clock and a new path between them needs hold repair, and the final views
 eco1: $(B_LAYOUT)/eco1_final.def
 
 $(STAMPS)/eco1.sig: $(LAYOUT)/5_3_eco.odb FORCE
@@ -315,8 +385,10 @@ $(STAMPS)/eco1_timing.sig: $(B_LAYOUT)/6_1_eco1.odb FORCE
 	$(call sign,$< flow/timing_eco.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(B_LAYOUT)/6_2_eco1_timing.odb: $(STAMPS)/eco1_timing.sig
-	$(call timed,6_2_eco1_timing,DB_IN=$(B_LAYOUT)/6_1_eco1.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
-	    REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/timing_eco.tcl)
+	$(call timed,6_2_eco1_timing,DB_IN=$(B_LAYOUT)/6_1_eco1.odb DB_OUT=$(@:.odb=_func.odb) \
+	    DEF_OUT=$(@:.odb=_func.def) REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/timing_eco.tcl)
+	$(call timed,6_2_eco1_timing_shift,DB_IN=$(@:.odb=_func.odb) DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
+	    SDC_FILE=$(SDC_SHIFT) REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/timing_eco.tcl)
 
 $(B_LAYOUT)/eco1_final.def: $(B_LAYOUT)/6_2_eco1_timing.odb flow/final.tcl
 	@mkdir -p $(B_REPORTS)/eco1
@@ -337,8 +409,10 @@ $(STAMPS)/eco2_timing.sig: $(B_LAYOUT)/6_3_eco2.odb FORCE
 	$(call sign,$< flow/timing_eco.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(B_LAYOUT)/6_4_eco2_timing.odb: $(STAMPS)/eco2_timing.sig
-	$(call timed,6_4_eco2_timing,DB_IN=$(B_LAYOUT)/6_3_eco2.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
-	    REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/timing_eco.tcl)
+	$(call timed,6_4_eco2_timing,DB_IN=$(B_LAYOUT)/6_3_eco2.odb DB_OUT=$(@:.odb=_func.odb) \
+	    DEF_OUT=$(@:.odb=_func.def) REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/timing_eco.tcl)
+	$(call timed,6_4_eco2_timing_shift,DB_IN=$(@:.odb=_func.odb) DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
+	    SDC_FILE=$(SDC_SHIFT) REPORTS_DIR=$(B_REPORTS) $(PNR_RUN) flow/timing_eco.tcl)
 
 $(B_LAYOUT)/final.def: $(B_LAYOUT)/6_4_eco2_timing.odb flow/final.tcl
 	$(call timed,6_4_eco2_final,DB_IN=$< DEF_OUT=$@ NETLIST_OUT=$(B_LAYOUT)/final.v SPEF_OUT=$(B_LAYOUT)/final.spef \
@@ -384,4 +458,4 @@ check-frozen:
 	    --def $(FROZEN_DEF) $(addprefix --macro ,$(MACROS)))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff $(BUILD)/handoff

@@ -473,8 +473,13 @@ reconnect $cell A $flag
 reconnect $cell B $clear_n
 set keep_n [drive $cell Y u_ring.u_core_side.overflow_keep_n]
 
-set cell [gate ring inv u_ring.u_core_side.overflow_set_gate $control_taken]
+# Drive the long wire from the decide stage to the core side through a buffer beside the decide register
+set cell [add_cell sg13g2_buf_4 u_loop.u_dispatch.overflow_far_buffer $decide_flop]
 reconnect $cell A $decide
+set decide_far [drive $cell X u_loop.u_dispatch.decide_overflow_far]
+
+set cell [gate ring inv u_ring.u_core_side.overflow_set_gate $control_taken]
+reconnect $cell A $decide_far
 set raise_n [drive $cell Y u_ring.u_core_side.overflow_set_n]
 
 set cell [gate ring nand2 u_ring.u_core_side.overflow_next_gate $control_taken]

@@ -20,8 +20,8 @@ gds = "build/b/layout/final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["spare_decide_*", "spare_ring_*"]
-reason = "an ECO keeps the macros, pins, outline, grid and clock tree, and moves no placed cell; the tie cells of the spare cells that an ECO uses are removed"
+except = ["spare_decide_*", "spare_ring_*", "u_ring.u_core_side.overflow*"]
+reason = "an ECO keeps the macros, pins, outline, grid and clock tree, and moves no placed cell; the tie cells of the spare cells that an ECO uses are removed, and ECO 2's two new core flops join existing leaves of the tree"
 
 [[goal]]
 figure = "cells_added"
