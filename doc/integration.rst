@@ -10,7 +10,9 @@ what the top level needs to place, feed, clock and time it.
 Pins
 ----
 
-Every pin lies on the die edge that the data flow gives it. Horizontal edges
+Every pin lies on the die edge that the data flow gives it. The pin placer
+chose each pin's position within the regions below, and the A and B steppings
+keep the same pins, so the abstract of either stepping gives the positions. Horizontal edges
 carry pins on Metal2, vertical edges on Metal3.
 
 =========  =========================================================  ===========
@@ -35,9 +37,10 @@ with ``scan_en``.
 Clocks
 ------
 
-``clk`` must reach the north pin with the same insertion that the top gives
-the path front end and the rasterizer, because the intake and output budgets
-count from the block's mean clock arrival. ``ring_clk`` comes from the ring's
+The intake and output budgets count from the block's mean clock arrival, so
+the top's tree must reach the ``clk`` pin earlier than the path front end's and
+the rasterizer's interface registers by the block's insertion (Clock insertion,
+below). ``ring_clk`` comes from the ring's
 previous node and is asynchronous to ``clk``. In scan shift both clock pins
 take the shift clock in phase.
 
@@ -61,11 +64,11 @@ accordingly.
 Antenna and keep-outs
 ---------------------
 
-The block's abstract carries no antenna values. The top should protect its
-wires into the block's inputs with a diode next to each pin, as it does for
-any abstract without them. No routing blockage lies over the block apart from
-the whole of Metal1 to TopMetal1, so the top may route on TopMetal2 anywhere
-over it.
+The abstract gives the gate area of every input pin and the diffusion area of
+every output pin, so the top's antenna check counts the block's side of each
+net. The abstract blocks Metal1 to Metal5 over the whole die and TopMetal1
+except between its supply straps, so the top may route on TopMetal2 anywhere
+over the block.
 
 Fill and density
 ----------------
@@ -79,3 +82,142 @@ macros' area (1.53 mm2, 21% of the die) has no fill of its own, and the
 channels and the port strips are the largest areas of empty rows. TopMetal2
 over the block is the top's own, so its density is met by the top's wires and
 fill.
+
+Hand-off views
+--------------
+
+Each stepping is handed to the top level as a set of views of its routed
+layout. ``make handoff`` writes them for the A stepping into
+``build/handoff/A``. For the B stepping, give its layout folder, the database
+that its final views came from and the folder of its sign-off run::
+
+    make handoff STEPPING=B STEPPING_LAYOUT=build/b/layout \
+        STEPPING_DB=build/b/layout/6_4_eco2_timing.odb \
+        STEPPING_SIGNOFF=build/signoff/stroker-b
+
+The views are then written into ``build/handoff/B``. The parasitics are taken
+from the sign-off run, and only from a run whose inputs list the stepping's
+final DEF, so you must run the sign-off on a layout before its views can be
+made.
+
+==============================  ===============================================
+File                            Contents
+==============================  ===============================================
+``stroker.gds``                 the layout, a copy of the final GDS
+``stroker.lef``                 the abstract: pins, blockages, supply pins
+``stroker.v``                   the final netlist
+``stroker_CORNER.lib``          a timing model at each corner
+``stroker_CORNER.spef``         the sign-off parasitics at each corner
+``stroker_func.sdc``            the functional constraints as read
+``stroker_shift.sdc``           the scan shift constraints as read
+``check_views.log``             the check of the views against the layout
+==============================  ===============================================
+
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
+
+Every view is checked against the layout before ``make handoff`` ends. The
+abstract's pins must equal the final DEF's, shape by shape, its size the die
+and its blockages Metal1 to Metal5. At each corner the block is timed from its
+database and parasitics, and the model is timed as a top times it, under the
+same derates and an output load of 0.05 pF. Every input's setup and hold
+requirement and every output's latest and earliest delay must then agree to
+5 ps. On the A stepping 782 arcs were compared at each corner. The checks
+agreed to 0.1 ps and the output delays to 2.9 ps, which comes from the model's
+interpolation between its load points.
+
+Using the views
+---------------
+
+Abstract
+~~~~~~~~
+
+The abstract blocks Metal1 to Metal5 over the whole die. TopMetal1 carries only
+the supply straps, which are the supply pins ``VDD`` and ``VSS``, so you may
+route and fill on TopMetal1 between them, and use TopMetal2 anywhere over the
+block.
+Every input pin carries its gate area and every output pin its diffusion area,
+so your antenna check counts the block's side of each net.
+
+Timing models
+~~~~~~~~~~~~~
+
+Read each corner's model as that corner's library of the block, one corner a
+session. The model holds the block's own clock tree, so its checks and delays
+count from the ``clk`` and ``ring_clk`` pins.
+
+- The setup and hold requirements of the inputs include the block's 5%
+  derates. The clock-to-output delays and the clock tree delays do not: your
+  timer applies your own 5% derates to them, as to any cell.
+- The models hold no clock uncertainty. Add your own.
+- The models were written without input drivers. Your own drivers apply.
+- An output's delay is indexed by the total load of its net, which includes
+  the pin's own capacitance in the model.
+- ``rst_n`` and ``ring_rst_n`` reach only two-flop synchronizers. The block
+  bounds them by ``set_max_delay 7.14 -ignore_clock_latency`` with no hold
+  check, which the model turns into a plain setup check against each clock.
+  Constrain both resets at the top in the same way and do not rely on those
+  setup arcs.
+
+Netlist, parasitics and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For flat timing of the top, read ``stroker.v`` with your netlist, and each
+corner's ``stroker_CORNER.spef`` with ``read_spef -path`` for the block's
+instance. The parasitics are the sign-off run's own, one extraction with the
+kit's rules and capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast corner. ``stroker_func.sdc`` and ``stroker_shift.sdc`` give the block's
+clocks, case analysis, exceptions and derates as the timer read them. Keep the
+case analysis and the exceptions. Replace the drivers, loads and port delays,
+which stand for the block's neighbours, by your own. The port delays name a
+register of the block as their reference pin.
+
+Clock insertion
+---------------
+
+The block's port budgets count from the mean clock arrival at its registers,
+so your tree must reach the block's ``clk`` pin earlier than your own
+interface registers by the block's insertion. Then the block's registers and
+the registers of the path front end and the rasterizer see the same edge. The
+insertion was measured by ``make handoff`` on the A stepping's layout of runs
+r5 to r7 (final DEF sha256 ``62c674fd...``) from the clock pin, without a driver,
+with the 5% derates and the sign-off parasitics. The mean leaves out the
+macros and clock gates. The earliest and latest take every register and macro
+clock pin.
+
+=================  ============  ================  ==============
+Corner             ``clk`` mean  ``clk`` earliest  ``clk`` latest
+=================  ============  ================  ==============
+slow_1p08V_125C    2.218 ns      1.761 ns          2.454 ns
+typ_1p20V_25C      1.443 ns      1.141 ns          1.598 ns
+fast_1p32V_m40C    0.999 ns      0.792 ns          1.108 ns
+=================  ============  ================  ==============
+
+The ring ports count from the mean arrival of ``ring_clk`` in the same way.
+Its insertion is 0.777, 0.497 and 0.339 ns on average at the slow, typical and
+fast corners.
+
+A driver on ``clk`` adds to these figures. With the constraints'
+``sg13g2_buf_4`` the sign-off run read a mean of 2.273 ns at the slow corner.
+The models' clock tree arcs give the earliest and latest insertion without
+derates (1.853 and 2.337 ns at the slow corner) for a tree builder that reads
+them.
+
+B stepping at the ports
+-----------------------
+
+The B stepping has the A stepping's pins, clocks, timing budgets and power
+feed. Its views differ only by the ECOs' cells. Three things change at the
+ports.
+
+- A sub-curve whose end normals are within 1/64 of parallel is split to the
+  depth limit and leaves as lines, so an exactly straight segment leaves as
+  256 output words (511 tests) where the A stepping sent one. A rasterizer
+  sized for the A stepping's word rate must allow for this on straight
+  outlines. On the gauge workload the words grow from 10,498 to the model's
+  B count, and the tests from 20,293 to 56,581.
+- STATUS bit 7 reads the depth-overflow flag from the last snapshot.
+- CONTROL bit 7 written as 1 clears the flag through the control handshake,
+  and reads 0.
+
+The interface document (Stroker interface, Registers) gives the flag's
+behaviour at resets and where a set and a clear meet.
