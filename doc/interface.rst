@@ -333,3 +333,166 @@ alone              frame in progress and a snapshot in flight, with SNAPSHOT
                    control word once the ring leaves reset.
 both               Both of the above.
 =================  ==========================================================
+
+Depth-overflow flag, B stepping
+-------------------------------
+
+In the B stepping the core holds a sticky depth-overflow flag in the ``clk``
+domain. It is set when the loop emits a sub-curve at the depth limit (depth 8)
+that fails the tolerance test on either side. Such a word misses the
+tolerance at its midpoint, and the flag tells you that at least one word of
+that kind has left since the flag was last cleared. The test is the one
+that decides every sub-curve, so a near-parallel sub-curve that is emitted as
+a line is judged with the chord midpoint as its control point (Stroker
+specification, Steppings).
+
+Only an emitted sub-curve sets the flag. A sub-curve at the depth limit that
+finds no room in the output buffer becomes a replay and sets nothing. It sets
+the flag on the later turn at which it is emitted, since its test gives the
+same result again. A sub-curve that passes, or that is split, never sets it.
+
+You read the flag in STATUS bit 7 and clear it with CONTROL bit 7. Both travel
+through the existing crossings, so the flag adds no handshake of its own.
+
+=======  ========  ====  =====  ==================================================
+Address  Register  Bit   Type   Function
+=======  ========  ====  =====  ==================================================
+0x01     CONTROL   7     RW     1 clears the depth-overflow flag, reads 0
+0x02     STATUS    7     RO     depth-overflow flag, from the last snapshot
+=======  ========  ====  =====  ==================================================
+
+The other bits of both registers keep their meaning. CLEAR (bit 1) does not
+touch the flag, and bit 7 does not clear the statistics counters. A write of
+0x83 does both and keeps RUN at 1.
+
+Clearing the flag
+~~~~~~~~~~~~~~~~~
+
+A write to CONTROL with bit 7 set is carried like CLEAR. The ring node holds
+the request as pending, loads it into the control word with RUN and CLEAR, and
+the core takes it with that word under the same synchronized request. A bit 7
+in any of several writes that were merged behind a transfer clears the flag
+once. With no CONTROL transfer under way, the clear reaches the core before a
+snapshot requested in a later frame, so that snapshot shows the flag clear
+unless a new overflow has been decided since.
+
+Call T the rising edge of ``clk`` at which the core takes the control word.
+The flag clears at edge T+1. A set wins over a clear in the same cycle, so an
+overflow decided at edge T or later is kept, and only overflows decided before
+T are cleared. Note that this includes an overflow decided after the snapshot
+that you last read, so a clear can remove an overflow that you have not seen.
+To avoid that, clear RUN and wait for STATUS bit 0 (idle) before you read the
+flag and clear it.
+
+Latency
+~~~~~~~
+
+Call D the rising edge of ``clk`` at which the decide stage registers the
+decision for the sub-curve. The flag is set at edge D+1, the word of the same
+sub-curve enters the output buffer at edge D+2, and it leaves on ``out_valid``
+later still. A snapshot that the core takes at edge D+2 or later shows the
+flag. Because the core takes a snapshot at the third or fourth edge of ``clk``
+after the request rises, every snapshot whose request rises after the
+overflowing word has left on ``out_valid`` shows the flag. The snapshot then
+reaches STATUS at the edge of ``ring_clk`` that Registers gives for the
+snapshot exchange.
+
+Resets
+~~~~~~
+
+The flag belongs to the core and is cleared by ``rst_n`` alone. STATUS is a
+ring register, so it keeps the last snapshot across a core reset and clears
+only with the ring.
+
+=================  ==========================================================
+Reset              Effect on the flag
+=================  ==========================================================
+``rst_n`` alone    Clears the flag. STATUS keeps the value of the last
+                   snapshot, which can still show bit 7 set, until the next
+                   snapshot arrives.
+``ring_rst_n``     Leaves the core's flag as it is. CONTROL returns to 0x01
+alone              and a pending clear that the core has not yet taken is
+                   lost. STATUS reads 0 until the next snapshot, which shows
+                   the flag again.
+both               Clears the flag, and STATUS reads 0.
+=================  ==========================================================
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+===============================  =============================================
+Requests                         Outcome
+===============================  =============================================
+depth overflow and a flag        The set wins. An overflow decided at the
+clear in one cycle               edge at which the core takes the clear, or
+                                 later, stays set. One decided before that
+                                 edge is cleared.
+depth overflow and a replay      A replay is not an emit and sets nothing.
+                                 The sub-curve sets the flag when it is
+                                 emitted on a later turn.
+flag clear and CLEAR             Independent. Each acts on its own state,
+                                 also when both come in one write.
+flag clear and merged CONTROL    A bit 7 in any merged write clears the flag
+writes                           once.
+flag clear written during a      Reaches the core with the word that the core
+core reset                       fetches after the reset, when the flag is
+                                 already clear.
+flag clear and a ring reset      A clear not yet taken by the core is lost,
+                                 and the flag stays set.
+===============================  =============================================
+
+Checks
+~~~~~~
+
+The numbers below are those that a testbench needs to check the flag. The
+strokes are single-segment paths, each a path parameters word and one segment
+word, whose counts come from the reference model's B stepping.
+
+=========  ==============================================  ===========================
+Stroke     Intake words (hex)                              Model, B stepping
+=========  ==============================================  ===========================
+tight      ``4000000000000000000000000000000000000200``    511 tests, 256 words, 119
+           ``300000000650124006440e4006400a4006400640``    at the depth limit out of
+                                                           tolerance, flag set
+normal     ``4000000000000000000000000000000000100200``    511 tests, 256 words, flag
+           ``300000000650124006440e4006400a4006400640``    clear
+straight   ``4000000000000000000000000000000000100200``    511 tests, 256 lines, flag
+           ``1000000000000000064012c006400c8006400640``    clear
+=========  ==============================================  ===========================
+
+The first two strokes are the model's near-parallel cubic with a half-width of
+2 px, at a tolerance of 0 and of 1/16 px. The third is a straight quadratic
+from (100, 100) through (200, 100) to (300, 100) px with the same half-width
+and a tolerance of 1/16 px.
+
+===  ==============================================  ===============================
+No.  Check                                           Expected
+===  ==============================================  ===============================
+1    STATUS bit 7 after both resets and a snapshot   0
+2    CONTROL read after a write of 0x81              0x01
+3    STATUS bit 7 after the tight stroke             1
+4    STATUS bit 7 after the normal or straight       0
+     stroke from a clear flag
+5    STATUS bit 7 after a write of 0x81 and a        0
+     snapshot in a later frame
+6    STATUS bit 7 after a write of 0x03 (CLEAR       1
+     alone) with the flag set
+7    edges of ``clk`` from the decide register to    1 (set at D+1)
+     the flag
+8    first snapshot take edge that shows an          D+2
+     overflow decided at edge D
+9    edges of ``clk`` from the core's take of the    1 (cleared at T+1)
+     control word to the clear
+10   overflow decided at edge T                      flag set after T+1
+11   overflow decided at edge T-1 and not later      flag clear after T+1
+12   STATUS bit 7 after ``ring_rst_n`` alone with    0 until a snapshot, then 1
+     the flag set
+13   STATUS bit 7 after ``rst_n`` alone with the     last snapshot's value until the
+     flag set                                        next snapshot, then 0
+===  ==============================================  ===============================
+
+Checks 7 to 11 name the decide register (``u_loop.u_dispatch.decide_overflow``)
+and the core's take of the control word, which a testbench that uses the ports
+alone cannot see. Through the ports, check 8 becomes the rule of Latency: a
+snapshot requested after the overflowing word has left on ``out_valid`` shows
+the flag.
