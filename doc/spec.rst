@@ -129,6 +129,35 @@ of half an LSB (2^-9 px) across one end tangent moves the intersection by
 2^-9/sin along the other, and the quadratic's midpoint by half of that. At
 1/16 this is 1/64 px, a quarter of the workload's tolerance.
 
+In the B stepping the midpoint normal of step 2 is replaced by ``N0`` when all of
+the following hold, with ``d`` the direction that step 2 takes (the sum, else the
+chord), ``n`` the bit length of ``max(|d.x|, |d.y|)`` and ``s`` the bit length of
+``|sin|``:
+
+1. ``|sin| < 256`` (1/64) and ``cos > 0``, both as rounded in step 3.
+2. ``s + n`` is at most 15.
+3. ``n`` is at most 6, or ``d`` points forward. Where ``N0.y >> 13`` is neither 0
+   nor -1, ``d`` points forward when ``d.x < 0`` exactly when ``N0.y < 0``.
+   Otherwise it points forward when ``d.y < 0`` exactly when ``N0.x > 0``.
+
+A sub-curve without inflection whose end normals are that close to each other
+has every normal within the sine of ``N0``. The computed normal carries the
+rounding of the halves, which moves ``d`` by a few LSB across its direction. On
+straight segments this was measured at up to 4.5 x 2^14 / 2^n in Q14, so below
+the budget of rule 2 ``N0`` is the better estimate. An exactly straight segment
+has a sine of 0 and keeps the end normals from curve analysis at every depth.
+The middle of a loop runs backwards, so rule 3 leaves a loop its own normal
+unless its direction is too short to tell. The replaced normal is used both for
+the offset midpoint and as the end normal of the halves.
+
+The rule costs about 47 cells and 14 flops. The bit length of ``d`` is held as
+a 4-bit code, ``min(max(n - 6, 0), 10)``, from stage 11 to stage 13. Stage 14
+forms the flag from the code, the sine magnitude, the cosine (``1 - cos`` below
+2^14), the signs of ``d`` and the top bits of ``N0``, and shares ECO 1's
+near-parallel flag. The flag is registered at stages 14 and 15 and joins the
+select of the existing stage-16 multiplexer that takes ``N0`` for a zero
+direction, so no data path gets longer.
+
 Decide
 ~~~~~~
 
@@ -426,11 +455,27 @@ them:
    test. It travels in the status snapshot (STATUS bit 7) and is cleared by
    CONTROL bit 7 through the existing handshake.
 
-Because the line's tolerance test uses the chord midpoint, a straight segment
-that the first ECO splits to the depth limit does not set the flag. The cost is
-stated here: in the B stepping an exactly straight segment takes 511 tests and
-leaves as 256 lines, and the workload grows from 20,293 to 56,581 tests.
-A 45-degree collinear cubic tick of about 7 px with a half-width of 2 px still
-sets the flag in the model, because its pieces at the depth limit are about 7
-LSB long and its midpoint normal is several degrees off. This stays open for
-the B stepping.
+Because the line's tolerance test uses the chord midpoint, and a near-parallel
+sub-curve keeps ``N0`` as its midpoint normal where the Fit loop test says so, a
+straight segment that the first ECO splits to the depth limit does not set the
+flag. The cost is stated here: in the B stepping an exactly straight segment
+takes 511 tests and leaves as 256 lines, and the workload grows from 20,293 to
+56,581 tests.
+
+The model's sweep (``python3 -m stroker_model.sweep``) runs exactly collinear
+segments at a tolerance of 1/16 px: quadratics with the control point at the
+middle, cubics with evenly spaced inner points, and cubics with inner points at
+1/4 and 1/2, at 1/8 and 3/4, and at 0 and 1/2. With angles of 0 to 90 degrees in
+steps of 1/4 degree, 49 lengths of 1 to 400 px and half-widths of 1 to 6 px,
+none of its 458,777 cases sets the flag, and the largest test error is
+0.0068 px. With the computed midpoint normal throughout, 202,777 of them set it,
+with test errors up to 7.5 px where the normals are more than 10 degrees off.
+
+The reference model's B stepping carries this rule. The ECO 1 patch does not
+yet, so the built B stepping still sets the flag on such segments.
+
+The split also costs throughput. A straight piece's 511 tests run one after
+another in its own context, one test each round of the loop, so the needle
+outlines at the end of the workload leave most slots empty. On the B workload a
+simulation of the B RTL measured 0.5317 tests a cycle, a ratio of 0.620 against
+the 0.95 that the throughput target asks for.

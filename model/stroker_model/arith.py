@@ -231,21 +231,39 @@ def scale_normal(h, n):
     return (rnd(h * n[0], 14), rnd(h * n[1], 14))
 
 
-def fit_test(c, n0, n3, h, tol):
-    """One test of a sub-curve. Returns (passed, quads, left, right, nm)."""
+def midpoint_direction(c):
+    """P3+P2-P1-P0, else the chord, else None."""
+    p0, p1, p2, p3 = c
+    d = (p3[0] + p2[0] - p1[0] - p0[0], p3[1] + p2[1] - p1[1] - p0[1])
+    if d != (0, 0):
+        return d
+    if p3 != p0:
+        return sub(p3, p0)
+    return None
+
+
+def midpoint_error(quad, o):
+    """Four times the distance estimate between the quad's midpoint and the offset midpoint o."""
+    a0, ctl, a3 = quad
+    ex = abs(a0[0] + 2 * ctl[0] + a3[0] - 4 * o[0])
+    ey = abs(a0[1] + 2 * ctl[1] + a3[1] - 4 * o[1])
+    return max(ex, ey) + (min(ex, ey) >> 1)
+
+
+def fit_test(c, n0, n3, h, tol, nm=None):
+    """One test of a sub-curve. Returns (passed, quads, left, right, nm).
+
+    The midpoint normal is computed from the sub-curve unless it is given.
+    """
     p0, p1, p2, p3 = c
     q0 = (rnd(p0[0] + p1[0], 1), rnd(p0[1] + p1[1], 1))
     q2 = (rnd(p2[0] + p3[0], 1), rnd(p2[1] + p3[1], 1))
     r0 = (rnd(p0[0] + 2 * p1[0] + p2[0], 2), rnd(p0[1] + 2 * p1[1] + p2[1], 2))
     r1 = (rnd(p1[0] + 2 * p2[0] + p3[0], 2), rnd(p1[1] + 2 * p2[1] + p3[1], 2))
     m = (rnd(p0[0] + 3 * p1[0] + 3 * p2[0] + p3[0], 3), rnd(p0[1] + 3 * p1[1] + 3 * p2[1] + p3[1], 3))
-    d = (p3[0] + p2[0] - p1[0] - p0[0], p3[1] + p2[1] - p1[1] - p0[1])
-    if d != (0, 0):
-        nm = normal(*d)
-    elif p3 != p0:
-        nm = normal(*sub(p3, p0))
-    else:
-        nm = n0
+    if nm is None:
+        d = midpoint_direction(c)
+        nm = n0 if d is None else normal(*d)
 
     sn = rnd(n0[0] * n3[1] - n0[1] * n3[0], 14)
     cs = rnd(n0[0] * n3[0] + n0[1] * n3[1], 14)
@@ -270,11 +288,7 @@ def fit_test(c, n0, n3, h, tol):
             num = -(g + sign * k) * sgn(sn)
             a = max(-(1 << 21), min((1 << 21), rnd(num * r, 16)))
             ctl = (a0[0] + rnd(a * n0[1], 14), a0[1] - rnd(a * n0[0], 14))
-        o = offset(m, hm, sign)
-        ex = abs(a0[0] + 2 * ctl[0] + a3[0] - 4 * o[0])
-        ey = abs(a0[1] + 2 * ctl[1] + a3[1] - 4 * o[1])
-        err = max(ex, ey) + (min(ex, ey) >> 1)
-        if err > 4 * tol:
+        if midpoint_error((a0, ctl, a3), offset(m, hm, sign)) > 4 * tol:
             passed = False
         quads.append((a0, ctl, a3))
     left = [p0, q0, r0, m]
@@ -311,11 +325,57 @@ def run_piece(c, n0, n3, h, tol):
 # B stepping
 
 SIN_SPLIT = 256         # 1/64 in Q14: near-parallel sub-curves are split below it
+NORMAL_BUDGET = 15      # N0 stands in for the midpoint normal while bitlen(sine) + bitlen(direction) <= 15
+DIRECTION_SHORT = 6     # midpoint directions of at most 6 bits give no sense of forward
 
 
 def sine(n0, n3):
     """The fit test's sine between the end normals, Q14."""
     return rnd(n0[0] * n3[1] - n0[1] * n3[0], 14)
+
+
+def cosine(n0, n3):
+    """The fit test's cosine between the end normals, Q14."""
+    return rnd(n0[0] * n3[0] + n0[1] * n3[1], 14)
+
+
+def forward(d, n0):
+    """Whether d points along the tangent of n0, judged on the tangent's larger axis (about)."""
+    if n0[1] >> 13 not in (0, -1):
+        return (d[0] < 0) == (n0[1] < 0)
+    return (d[1] < 0) == (n0[0] > 0)
+
+
+def midpoint_normal_b(c, n0, n3):
+    """Midpoint normal of the B stepping.
+
+    A near-parallel sub-curve keeps N0 as its midpoint normal where N0 is the better estimate:
+    N0 is within the sine of every normal of the sub-curve, while the rounding of the halves
+    moves the midpoint direction by a few LSB across, so the computed normal is off by about
+    2^(15 - bitlen(direction)) in Q14. A direction pointing backwards (a loop) keeps its own
+    normal.
+    """
+    d = midpoint_direction(c)
+    if d is None:
+        return n0
+    s = sine(n0, n3)
+    length = max(abs(d[0]), abs(d[1])).bit_length()
+    if (abs(s) < SIN_SPLIT and cosine(n0, n3) > 0
+            and abs(s).bit_length() + length <= NORMAL_BUDGET
+            and (length <= DIRECTION_SHORT or forward(d, n0))):
+        return n0
+    return normal(*d)
+
+
+def fit_test_b(c, n0, n3, h, tol):
+    """One test of the B stepping. Returns (passed, quads, left, right, nm, parallel)."""
+    passed, quads, left, right, nm = fit_test(c, n0, n3, h, tol, midpoint_normal_b(c, n0, n3))
+    parallel = abs(sine(n0, n3)) < SIN_SPLIT
+
+    # Emit a near-parallel sub-curve as a line. Its test above used the chord midpoint.
+    if parallel:
+        quads = [(a0, a0, a3) for a0, ctl, a3 in quads]
+    return passed, quads, left, right, nm, parallel
 
 
 def run_piece_b(c, n0, n3, h, tol):
@@ -328,14 +388,10 @@ def run_piece_b(c, n0, n3, h, tol):
     while item is not None:
         cur, a, b, depth = item
         tests += 1
-        passed, quads, left, right, nm = fit_test(cur, a, b, h, tol)
-        parallel = abs(sine(a, b)) < SIN_SPLIT
+        passed, quads, left, right, nm, parallel = fit_test_b(cur, a, b, h, tol)
         if depth == DEPTH_LIMIT or (passed and not parallel):
             if not passed:
                 at_limit += 1
-            # Emit a near-parallel sub-curve as a line. Its test above used the chord midpoint.
-            if parallel:
-                quads = [(a0, a0, a3) for a0, ctl, a3 in quads]
             emitted.append(quads)
             item = stack.pop() if stack else None
         else:

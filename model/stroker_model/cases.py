@@ -5,12 +5,13 @@ import math
 import random
 from pathlib import Path
 
-from . import arith
+from . import arith, sweep
 from .shapes import QUARTER, arc, circle, needle, px, units
 from .stream import run_stream
 from .words import CUBIC, QUADRATIC, parameters_word, segment_word
 
 COMMAND = 'PYTHONPATH=model python3 -m stroker_model.cases --out tests/cases'
+COMMAND_B = 'PYTHONPATH=model python3 -m stroker_model.cases --stepping B --out tests/cases'
 DEFAULT_OUT = Path(__file__).resolve().parents[2] / 'tests' / 'cases'
 OPS = {'quad': QUADRATIC, 'cubic': CUBIC}
 
@@ -382,6 +383,58 @@ CASES = {
 }
 
 
+# B stepping cases
+
+def b_nearpar(case):
+    # Split above the depth limit and emitted as lines at it, with either sign of the sine.
+    # The A stepping accepts the first at depth 0 and the second at depth 2.
+    case.path('rise 0.75', [('cubic', near_parallel(0.75))], 2, 1)
+    points = near_parallel(0.75)
+    case.path('rise 0.75 mirrored', [('cubic', [(x, 8000 - y) for x, y in points])], 2, 1 / 16)
+
+    # Sine exactly 1/64, which is accepted at depth 0 as in the A stepping
+    case.path('rise 1.0', [('cubic', near_parallel(1.0))], 2, 1)
+
+
+def b_overflow(case):
+    # Out of tolerance at the depth limit, as lines and as computed quads
+    case.path('rise 0.75 at 0', [('cubic', near_parallel(0.75))], 2, 0)
+    case.path('hairpin', [('cubic', [units(300, 300), units(330, 300), units(330, 306), units(300, 306)])], 6, 1 / 16)
+
+
+# The largest test error of each shape in the default sweep
+SWEEP_WORST = [
+    ('quadratic', (7, 3), 1),
+    ('cubic', (5, 1), 1),
+    ('uneven 1/4 1/2', (783, 166), 3.5),
+    ('uneven 1/8 3/4', (281, 253), 1),
+    ('retracted 0 1/2', (800, 14), 1),
+]
+
+
+def b_sweep(case):
+    for shape, step, half_width in SWEEP_WORST:
+        op, points = sweep.points(shape, step)
+        case.path(shape, [(op, points)], half_width, sweep.TOLERANCE)
+
+
+def b_ticks(case):
+    for label, dx, dy in (('horizontal', 1, 0), ('vertical', 0, 1), ('45 degrees', 1, 1)):
+        case.path(f'tick {label}', [('cubic', [units(200 + 5 * f * dx, 200 + 5 * f * dy) for f in (0, 1 / 3, 2 / 3, 1)])],
+                  2, 1 / 16)
+
+    # The 135-degree tick of the ticks case, whose midpoint normals were several degrees off
+    case.path('tick 135 degrees', [('cubic', [(23962, 18475), (23935, 18502), (23909, 18528), (23882, 18555)])], 2, 1 / 16)
+
+
+B_CASES = {
+    'b_nearpar': b_nearpar,
+    'b_overflow': b_overflow,
+    'b_sweep': b_sweep,
+    'b_ticks': b_ticks,
+}
+
+
 # Files
 
 def write_case(name, case, out, stepping='A', command=COMMAND):
@@ -403,18 +456,20 @@ def main():
     parser = argparse.ArgumentParser(description='Write the test cases and their expected output.')
     parser.add_argument('--out', type=Path, default=DEFAULT_OUT)
     parser.add_argument('--stepping', default='A', choices='AB')
-    parser.add_argument('cases', nargs='*', default=list(CASES))
+    parser.add_argument('cases', nargs='*')
     args = parser.parse_args()
 
-    # Keep B stepping results out of the committed cases
-    command = COMMAND
-    if args.stepping == 'B':
-        if args.out == DEFAULT_OUT:
-            parser.error('give --out for the B stepping')
-        command = f'PYTHONPATH=model python3 -m stroker_model.cases --stepping B --out {args.out}'
+    # Write the B stepping's own cases, named b_*, with the B stepping
+    cases = B_CASES if args.stepping == 'B' else CASES
+    command = COMMAND_B if args.stepping == 'B' else COMMAND
+    if args.out != DEFAULT_OUT:
+        command = command.replace('tests/cases', str(args.out))
+    unknown = [name for name in args.cases if name not in cases]
+    if unknown:
+        parser.error(f'no {args.stepping} stepping case {", ".join(unknown)}')
     args.out.mkdir(parents=True, exist_ok=True)
-    for name in args.cases:
-        stream = write_case(name, build(CASES[name]), args.out, args.stepping, command)
+    for name in args.cases or list(cases):
+        stream = write_case(name, build(cases[name]), args.out, args.stepping, command)
         print(f'{name}: {stream.intake_words} intake words, {len(stream.words)} output words, '
               f'{len(stream.pieces)} pieces, {stream.paths} paths, {stream.tests} tests, '
               f'{stream.limit} at the depth limit' + (', overflow' if stream.overflow else ''))

@@ -33,11 +33,12 @@ def walk(piece, stepping='A'):
     item = (piece.curve, piece.n0, piece.n3, 0, 0.0, 1.0)
     while item is not None:
         cur, a, b, depth, lo, hi = item
-        passed, quads, left, right, nm = arith.fit_test(cur, a, b, piece.half_width, piece.tolerance)
-        parallel = stepping == 'B' and abs(arith.sine(a, b)) < arith.SIN_SPLIT
+        if stepping == 'B':
+            passed, quads, left, right, nm, parallel = arith.fit_test_b(cur, a, b, piece.half_width, piece.tolerance)
+        else:
+            passed, quads, left, right, nm = arith.fit_test(cur, a, b, piece.half_width, piece.tolerance)
+            parallel = False
         if depth == arith.DEPTH_LIMIT or (passed and not parallel):
-            if parallel:
-                quads = [(a0, a0, a3) for a0, ctl, a3 in quads]
             leaves.append((quads, depth, passed, (lo, hi)))
             item = stack.pop() if stack else None
         else:

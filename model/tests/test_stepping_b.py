@@ -1,6 +1,6 @@
 """B stepping"""
 
-from stroker_model import arith
+from stroker_model import arith, sweep
 from stroker_model.cases import CASES, build, near_parallel
 from stroker_model.shapes import px, units
 from stroker_model.stream import run_stream
@@ -62,3 +62,55 @@ def test_curved_stream_unchanged():
     b = run_stream(words, 'B')
     assert b.words == a.words
     assert not b.overflow
+
+
+def test_straight_sweep_sets_no_overflow():
+    cases = list(sweep.grid())
+    results = sweep.sweep(cases)
+    for line in sweep.summary(results):
+        print(line)
+    worst = max(results, key=lambda r: r.error)
+    print('worst: ' + sweep.describe(worst))
+    assert len(results) > 8000
+    assert {r.shape for r in results} == set(sweep.SHAPES)
+    assert not [sweep.describe(r) for r in results if r.limit]
+    assert worst.error <= px(sweep.TOLERANCE)
+
+
+def test_sweep_sees_the_computed_normal():
+    tick = arith.pieces('cubic', [(23962, 18475), (23935, 18502), (23909, 18528), (23882, 18555)])
+    (c, n0, n3), = tick
+    plain = sweep.walk(c, n0, n3, 512, 16, sweep.computed_normal)
+    fixed = sweep.walk(c, n0, n3, 512, 16, arith.midpoint_normal_b)
+    print(f'45-degree tick: computed normal {plain[1]} failures at the limit, the B rule {fixed[1]}')
+    assert plain[1] > 0
+    assert fixed[1] == 0
+    assert arith.run_piece_b(c, n0, n3, 512, 16)[2] == 0
+
+    results = sweep.sweep([('cubic', (7, 5), 1536, 35.5, 1.6), ('uneven 1/8 3/4', (2, 1), 1536, 26.6, 1.0)],
+                          plain=True, processes=1)
+    assert all(r.limit for r in results)
+
+
+def test_midpoint_normal_keeps_n0_on_a_line_only():
+    # Depth-8 piece of a 45-degree line, a few LSB long
+    n0 = arith.normal(1, 1)
+    line = [(1000, 1000), (1002, 1001), (1003, 1003), (1005, 1005)]
+    assert arith.normal(*arith.midpoint_direction(line)) != n0
+    assert arith.midpoint_normal_b(line, n0, n0) == n0
+
+    # A loop whose end tangents are parallel: its middle runs backwards
+    loop = [(0, 0), (4000, 2), (-100, 0), (3900, -2)]
+    a, b = arith.normal(4000, 2), arith.normal(4000, -2)
+    assert abs(arith.sine(a, b)) < arith.SIN_SPLIT
+    assert arith.midpoint_normal_b(loop, a, b) == arith.normal(*arith.midpoint_direction(loop))
+
+    # Long enough that the computed normal is the better estimate
+    bow = [(0, 0), (20000, 150), (40000, 150), (60000, 0)]
+    a, b = arith.normal(20000, 150), arith.normal(20000, -150)
+    assert abs(arith.sine(a, b)) < arith.SIN_SPLIT
+    assert arith.midpoint_normal_b(bow, a, b) == arith.normal(*arith.midpoint_direction(bow))
+
+    # Opposite normals (a hairpin) never take N0
+    hairpin = [(0, 0), (40, 0), (40, 6), (0, 6)]
+    assert arith.midpoint_normal_b(hairpin, (0, 16384), (0, -16384)) == arith.normal(0, 12)
