@@ -251,3 +251,14 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 120,391 placed
      - 2.157
+   * - b1
+     - A with ECO 1 and ECO 2 (patches)
+     - both ECOs on the routed A database, B sign-off through slack, frozen and equiv
+     - +0.140 (sign-off)
+     - 0
+     - +0.078 (fast)
+     - +0.061 (fast)
+     - incremental, 0 violations
+     - 0 (router); LVS clean on the first trial
+     - 93 added, 14 removed
+     - --
