@@ -153,9 +153,14 @@ Second review
      - In the B stepping the tolerance test of a near-parallel piece uses the
        chord midpoint, the emitted word uses the start point, and the flag
        comes only from that test.
-     - Model test of the B stepping on a 200 px straight segment passes.
-       The B stepping is not built yet. A 7 px 45-degree collinear tick
-       still sets the flag in the model: open.
+     - Model test of the B stepping on a 200 px straight segment passes. A
+       near-parallel sub-curve keeps ``N0`` as its midpoint normal where that
+       is the better estimate, and the model's sweep of straight and
+       collinear segments at 0 to 90 degrees, 1 to 400 px and half-widths of
+       1 to 6 px sets no flag in 458,777 cases. The ``b_*`` cases hold the
+       worst of them and a genuine overflow. The rule is not yet in the ECO 1
+       patch, so the built B stepping (run b1) still sets the flag on short
+       straight segments: open.
    * - R2-5
      - high
      - With 512 tags, a path can still be emitting when its tag is given to a
