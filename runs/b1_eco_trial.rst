@@ -82,8 +82,10 @@ ECO 1, as the ECO was meant to use it.
 The own checks passed on the B layout: the frozen macro and grid check (16
 macros, 64,961 VDD and 65,639 VSS shapes alike), the clock report, scan shift
 through all 8 chains of the B netlist (2,335 cycles) and the four-state reset
-simulation of the B RTL. The first trial's whole sign-off run also passed LVS,
-routing, macros, grid and antenna on its layout.
+simulation of the B RTL. The first trial's whole sign-off run also passed DRC (the
+kit's main rules), LVS, rtl, routing, macros, grid and antenna on its layout.
+Power and IR drop could not run, because their activity comes from the bench's
+workload run, which fails on the B RTL without the B testbench.
 
 Not done: a whole sign-off run of the second trial (DRC, IR, power), and the
 B testbench, whose absence fails bench, coverage, mutants and gate simulation
