@@ -120,3 +120,135 @@ diff -ruN a/rtl/fit_sine.sv b/rtl/fit_sine.sv
    // Form k = rnd(h (1 - cos), 14), with h from the context record of stage 14
    logic signed [16:0] half_width_signed;
    logic signed [34:0] offset_sum;
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -126,6 +126,22 @@
+                    until every entry has been read
+ =================  ==========================================================
+ 
++B stepping
++----------
++
++The B stepping's testbench is this one with the stepping's changes applied. It
++reads the expected output of the B stepping, ``tests/cases/b_NAME``, for every
++case ``NAME``, which ``python3 -m stroker_model.cases --stepping B`` writes.
++Curved cases give the same words in both steppings, but a straight tick takes
++511 tests and leaves as 256 lines in the B stepping. The runs core_reset,
++resets and ring therefore take their short cases from the cusp case instead of
++the ticks case.
++
++After the nearpar case, the shapes run checks each cubic with the end tangents
++(64, 0) and (64, 0.75) px. Its sine is below 1/64, so it must take 511 tests
++and leave as 256 lines, each with the start point as the control point on both
++sides.
++
+ Checks in every run
+ -------------------
+ 
+diff -ruN a/tb/stroker_tb.sv b/tb/stroker_tb.sv
+--- a/tb/stroker_tb.sv
++++ b/tb/stroker_tb.sv
+@@ -300,9 +300,9 @@
+     return 1;
+   endfunction
+ 
+-  // Read the four files of a case into the case arrays
++  // Read the four files of a case into the case arrays, from the B stepping's expected output
+   task automatic read_case(input string name);
+-    string stem = {"tests/cases/", name};
++    string stem = {"tests/cases/b_", name};
+     case_name = name;
+     foreach (case_meta[i]) case_meta[i] = '0;
+     if (!file_exists({stem, ".meta.hex"}) || !file_exists({stem, ".in.hex"}) || !file_exists({stem, ".exp.hex"}) ||
+@@ -1138,6 +1138,37 @@
+     print_throughput("arcs_tests_per_cycle");
+   endtask
+ 
++  function automatic bit is_line(input logic [207:0] word);
++    return word[47:32] == word[15:0] && word[63:48] == word[31:16] && word[143:128] == word[111:96] &&
++           word[159:144] == word[127:112];
++  endfunction
++
++  // Check the near-parallel cubics of the nearpar case, whose received words have matched the case files. With
++  // the end tangents (64, 0) and (64, 0.75) px the sine is below 1/64, so the piece is split to the depth limit and
++  // leaves as 256 lines whose control point is the start point.
++  function automatic void check_near_parallel();
++    int path = 0;
++    int found = 0;
++    for (int i = 0; i < case_in_count; i++) begin
++      logic [159:0] word = case_in[i];
++      int piece = path_first_piece[path];
++      bit lines = 1;
++      if (word[159:157] > 3'd1) continue;
++      if (word[159:157] == 3'd1 && word[47:32] - word[15:0] == 16'd1024 && word[63:48] == word[31:16] &&
++          word[111:96] - word[79:64] == 16'd1024 && word[127:112] - word[95:80] == 16'd12 &&
++          path_first_piece[path + 1] == piece + 1) begin
++        found++;
++        for (int k = 0; k < piece_words(piece); k++) lines &= is_line(case_exp[piece_first[piece] + k]);
++        if (piece_tests(piece) != 511 || piece_words(piece) != 256 || !lines)
++          fail($sformatf("nearpar path %0d with tangents (64, 0) and (64, 0.75): %0d tests, %0d words, %s", path,
++                         piece_tests(piece), piece_words(piece), lines ? "all lines" : "not all lines"));
++      end
++      if (word[156]) path++;
++    end
++    note($sformatf("nearpar: %0d cubics with tangents (64, 0) and (64, 0.75) checked", found));
++    if (found == 0) fail("nearpar holds no cubic with the tangents (64, 0) and (64, 0.75)");
++  endfunction
++
+   task automatic test_shapes();
+     string names [8] = '{"precision", "ticks", "cusp", "nearpar", "nearstraight", "saturate", "depth", "corners"};
+     raster_steady();
+@@ -1164,6 +1195,7 @@
+       end else begin
+         run_paths(-1, 0, 1);
+       end
++      if (names[i] == "nearpar") check_near_parallel();
+       note($sformatf("%s: TESTS %0d, CYCLES %0d", names[i], snap_tests, snap_cycles));
+     end
+   endtask
+@@ -1376,7 +1408,7 @@
+     note("core reset with RUN at 0, then a case from the first cycle");
+     ring_write(REG_CONTROL, 8'h00);
+     wait_ring(10);
+-    load_case("ticks");
++    load_case("cusp");
+     received_before = raster_received;
+     taken_before = intake_taken;
+     assert_resets(1, 0, PLACE_RANDOM, clk_period);
+@@ -1494,7 +1526,7 @@
+     end
+ 
+     // Ring reset in each cycle of a ring frame, core reset in each cycle too
+-    load_case("ticks");
++    load_case("cusp");
+     for (int kind = 0; kind < 3; kind++) begin
+       bit core = kind != 1;
+       bit ring = kind != 0;
+@@ -1713,7 +1745,7 @@
+ 
+     note("RUN cleared holds the intake");
+     raster_steady();
+-    load_case("ticks");
++    load_case("cusp");
+     ring_write(REG_CONTROL, 8'h00);
+     wait_ring(10);
+     start_case(4, 0);
+@@ -1763,7 +1795,7 @@
+     // The node raises the request two ring cycles after the data byte, and the core takes the snapshot at the
+     // fourth clk edge after that at the latest.
+     note("a snapshot keeps the state of the moment the core took it");
+-    load_case("ticks");
++    load_case("cusp");
+     for (int delay = 6; delay < 10; delay++) begin
+       bit arrived;
+       logic [31:0] tests_before;
+@@ -1799,7 +1831,7 @@
+     take_snapshot();
+     if (snap_tests != 0 || snap_cycles != 0)
+       fail($sformatf("after CLEAR TESTS reads %0d and CYCLES %0d", snap_tests, snap_cycles));
+-    load_case("ticks");
++    load_case("cusp");
+     run_paths(6, 0, 1);
+ 
+     // Check that CLEAR acts once, and a later CONTROL write keeps the counters
