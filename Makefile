@@ -104,7 +104,7 @@ $(SYNTH_DIR)/$(DESIGN).synth.v: $(STAMPS)/synth.sig
 floorplan: $(LAYOUT)/2_1_floorplan.odb
 
 $(STAMPS)/floorplan.sig: $(SYNTH_DIR)/$(DESIGN).synth.v FORCE
-	$(call sign,$< flow/floorplan.tcl flow/scan.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
+	$(call sign,$< flow/floorplan.tcl flow/pin_order.tcl flow/scan.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sig
 	@mkdir -p $(LAYOUT)

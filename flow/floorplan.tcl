@@ -199,28 +199,55 @@ puts "floorplan: [llength $channels] channels under soft blockages"
 
 # Spare-cell islands are placed after global placement, once the decide stage and the ring node have a place
 
-# Place the intake pins on the west edge beside the intake column
-set intake_top [expr {$core_y0 + $intake_y + [column_height $intake_macros]}]
-set_io_pin_constraint -pin_names [get_ports {seg_valid seg_ready seg_data[*]}] \
-    -region left:[expr {$core_y0 + $intake_y}]-$intake_top
-
-# Place the output link pins on the east edge beside the output column
-set output_top [expr {$core_y0 + $output_y + [column_height $output_macros]}]
-set_io_pin_constraint -pin_names [get_ports {out_valid out_data[*] out_credit out_link_up}] \
-    -region right:[expr {$core_y0 + $output_y}]-$output_top
-
-# Place the ring and scan pins on the south edge, the ring left of the centre and scan right of it
-set ring_pins [get_ports {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}]
-set_io_pin_constraint -pin_names $ring_pins \
-    -region bottom:[expr {$core_x0 + 0.30 * $core_width}]-[expr {$core_x0 + 0.45 * $core_width}]
-set_io_pin_constraint -pin_names [get_ports {scan_en scan_mode scan_in[*] scan_out[*]}] \
-    -region bottom:[expr {$core_x0 + 0.55 * $core_width}]-[expr {$core_x0 + 0.70 * $core_width}]
-
-# Place the clock and reset pins at the centre of the north edge
-set centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region top:[expr {$centre - 20}]-[expr {$centre + 20}]
-
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# Place every signal pin where the pin order file puts it, on the die edge and at the pin placer's size. The west and
+# east positions face the intake and output macro columns, so they must move with the columns.
+source flow/pin_order.tcl
+set pin_width 0.2
+set pin_length 0.72
+set placed {}
+set last_position {}
+foreach place [pin_order_places] {
+    lassign $place port edge layer position
+    if {[$block findBTerm $port] eq "NULL"} {
+        error "floorplan: the pin order names $port, which the netlist lacks"
+    }
+    if {[dict exists $placed $port]} {
+        error "floorplan: the pin order places $port twice"
+    }
+    if {[dict exists $last_position $edge] && $position <= [dict get $last_position $edge]} {
+        error "floorplan: $port at $position um does not follow the pin before it on the $edge edge"
+    }
+    switch $edge {
+        west {
+            set location [list [expr {$pin_length / 2}] $position]
+            set size [list $pin_length $pin_width]
+        }
+        east {
+            set location [list [expr {$die_width - $pin_length / 2}] $position]
+            set size [list $pin_length $pin_width]
+        }
+        south {
+            set location [list $position [expr {$pin_length / 2}]]
+            set size [list $pin_width $pin_length]
+        }
+        north {
+            set location [list $position [expr {$die_height - $pin_length / 2}]]
+            set size [list $pin_width $pin_length]
+        }
+        default {
+            error "floorplan: $port is on an edge named '$edge'"
+        }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    dict set placed $port 1
+    dict set last_position $edge $position
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+        error "floorplan: [$bterm getName] is missing from the pin order"
+    }
+}
+puts "floorplan: [dict size $placed] pins placed from the pin order"
 
 # Swap the flops for scan flops, ahead of the power grid
 source flow/scan.tcl

@@ -202,6 +202,71 @@ foreach bterm [$block getBTerms] {
 }
 puts "check_floorplan: pins by edge $sides"
 
+# Check every signal pin against the pin order: its edge, layer, rank along the edge and position
+source flow/pin_order.tcl
+set ordered {}
+foreach place [pin_order_places] {
+    lassign $place port edge layer position
+    dict set ordered $port [list $edge $layer $position]
+}
+set actual {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set edge [lindex [lsort -real -index 0 [list [list [expr {$x - [$die xMin]}] west] \
+        [list [expr {[$die xMax] - $x}] east] [list [expr {$y - [$die yMin]}] south] \
+        [list [expr {[$die yMax] - $y}] north]]] 0 1]
+    set position [expr {$edge in {west east} ? $y : $x}]
+    dict set actual [$bterm getName] [list $edge [[$box getTechLayer] getName] [um $position]]
+}
+proc edge_ranks {pins} {
+    set ranks {}
+    foreach edge {west east south north} {
+        set along {}
+        dict for {port place} $pins {
+            if {[lindex $place 0] eq $edge} {
+                lappend along [list $port [lindex $place 2]]
+            }
+        }
+        set rank 0
+        foreach entry [lsort -real -index 1 $along] {
+            dict set ranks [lindex $entry 0] [incr rank]
+        }
+    }
+    return $ranks
+}
+set ordered_ranks [edge_ranks $ordered]
+set actual_ranks [edge_ranks $actual]
+set misplaced {}
+dict for {port place} $actual {
+    if {![dict exists $ordered $port]} {
+        lappend misplaced "$port is missing from the pin order"
+        continue
+    }
+    lassign $place edge layer position
+    lassign [dict get $ordered $port] want_edge want_layer want_position
+    set rank [dict get $actual_ranks $port]
+    set want_rank [dict get $ordered_ranks $port]
+    if {$edge ne $want_edge || $layer ne $want_layer || $rank != $want_rank || abs($position - $want_position) > 0.001} {
+        lappend misplaced [format "%s is pin %d of the %s edge on %s at %.3f um, the pin order has pin %d of the %s edge on %s at %.3f um" \
+            $port $rank $edge $layer $position $want_rank $want_edge $want_layer $want_position]
+    }
+}
+dict for {port place} $ordered {
+    if {![dict exists $actual $port]} {
+        lappend misplaced "$port of the pin order is not a port of the design"
+    }
+}
+puts "check_floorplan: [dict size $actual] signal pins against [dict size $ordered] in the pin order, [llength $misplaced] differ"
+foreach text [lrange $misplaced 0 19] {
+    fault $text
+}
+if {[llength $misplaced] > 20} {
+    fault "[expr {[llength $misplaced] - 20}] more pins differ from the pin order"
+}
+
 # Check that signals route on Metal1 to Metal5 only
 set low_name [[$tech findRoutingLayer $low] getName]
 set high_name [[$tech findRoutingLayer $high] getName]
