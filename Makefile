@@ -54,7 +54,7 @@ export SDC_FILE := $(SDC_FUNC)
 export REPORTS_DIR := $(REPORTS)
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff early equiv equiv-check check-floorplan handoff b-sources b-synth eco1 eco2 b-gds equiv-eco1 equiv-eco2 flow-ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff a-signoff b-signoff early equiv equiv-check check-floorplan handoff handoff-views b-sources b-synth eco1 eco2 b-gds equiv-eco1 equiv-eco2 flow-ci picture clean FORCE
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
@@ -206,12 +206,14 @@ signoff/power_sources.toml: $(LAYOUT)/final.def scripts/power_sources.py
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_SPEF = $(if $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef), \
     SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef)
-clock-report: $(LAYOUT)/$(CLOCK_FROM).odb
+CLOCK_DB ?= $(LAYOUT)/$(CLOCK_FROM).odb
+clock-report: $(CLOCK_DB)
 	$(call timed,clock_report,DB_IN=$< CLOCK_REPORT=$(REPORTS)/clock.rpt $(SIGNOFF_SPEF) $(PNR_RUN) \
 	    scripts/clock_report.tcl)
 
 # Setup slack kept at the decide stage and control-point select for the near-parallel ECO, on the sign-off extraction
-reserve-report: $(LAYOUT)/$(FINAL_FROM).odb
+RESERVE_DB ?= $(LAYOUT)/$(FINAL_FROM).odb
+reserve-report: $(RESERVE_DB)
 	$(call timed,reserve_report,DB_IN=$< RESERVE_REPORT=$(REPORTS)/reserve.rpt $(SIGNOFF_SPEF) $(PNR_RUN) \
 	    scripts/reserve_report.tcl)
 
@@ -237,18 +239,30 @@ scan: $(SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv
 reset-x: $(RTL_FILES) tb/reset_x_tb.sv
 	$(call timed,reset_x,$(RESET_X_SIM_RUN))
 
-# Sign-off of the routed block and the project's own checks of what the command does not measure. Every check runs,
-# whatever the ones before it gave. SIGNOFF_FLAGS=--release gives a release run.
-signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
+# Sign-off of both steppings, A and then B, each by the sign-off command and the project's own checks of what the
+# command does not measure. Every check runs, whatever the ones before it gave. SIGNOFF_FLAGS=--release gives a
+# release run. A whole run takes up to 31 GB at six cores, so runs go one at a time.
+SIGNOFF_JOBS ?= 6
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory a-signoff || status=1; \
+	$(MAKE) --no-print-directory b-signoff || status=1; \
+	exit $$status
+
+a-signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
 	@mkdir -p $(LOGS); status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	for check in clock-report reserve-report utilization scan reset-x; do \
 	    $(MAKE) --no-print-directory $$check CLOCK_FROM=5_3_eco || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
 
-# Hand-off views of a stepping: its layout folder, the database that its final views came from, and the sign-off run
-# that judged it. For B: STEPPING=B STEPPING_LAYOUT=$(B_LAYOUT) STEPPING_DB=$(B_LAYOUT)/6_4_eco2_timing.odb and
-# STEPPING_SIGNOFF for the folder of its sign-off run.
+# Hand-off views of both steppings, each from its layout folder, the database that its final views came from, and
+# the sign-off run that judged it
+handoff:
+	@$(MAKE) --no-print-directory handoff-views STEPPING=A
+	@$(MAKE) --no-print-directory handoff-views STEPPING=B STEPPING_LAYOUT=$(B_LAYOUT) \
+	    STEPPING_DB=$(B_LAYOUT)/6_4_eco2_timing.odb STEPPING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)-b
+
 STEPPING ?= A
 STEPPING_LAYOUT ?= $(LAYOUT)
 STEPPING_DB ?= $(STEPPING_LAYOUT)/$(FINAL_FROM).odb
@@ -263,7 +277,7 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corne
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEFS) \
                  $(HANDOFF_LIBS) $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 HANDOFF_RUN = DB_IN=$(STEPPING_DB) $(PNR_RUN) flow/handoff.tcl
-handoff: $(HANDOFF)/check_views.log
+handoff-views: $(HANDOFF)/check_views.log
 
 $(HANDOFF)/$(DESIGN).gds: $(STEPPING_LAYOUT)/final.gds
 	@mkdir -p $(@D) && cp $< $@
@@ -456,6 +470,33 @@ FROZEN_DEF ?= $(B_LAYOUT)/final.def
 check-frozen:
 	$(call timed,check_frozen,$(PYTHON_EXE) scripts/check_frozen.py --reference $(FROZEN_REFERENCE) \
 	    --def $(FROZEN_DEF) $(addprefix --macro ,$(MACROS)))
+
+# Sign-off of the B stepping: the whole configuration on the layout after both ECOs, with ECO 2's own counts against
+# the layout after ECO 1, then ECO 1's own counts and proof against the A stepping's layout. The own checks follow on
+# the B databases, netlist and RTL. B keeps A's floorplan, so its starting utilization is A's. ECO 1 spends the
+# decide-stage reserve, which the plan keeps in the A stepping alone, so in B the stage must only meet timing.
+B_SIGNOFF_CONFIG := signoff/stroker_b.toml
+B_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-b
+B1_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-b1
+B1_VARS := -D variant=b1 -D start=$(LAYOUT)/final.def -D layout=eco1_final -D eco=eco1
+B_RESERVE_NS := 0.0
+B_OWN_CHECKS := \
+    "check-frozen FROZEN_DEF=$(B_LAYOUT)/eco1_final.def" \
+    "check-frozen FROZEN_DEF=$(B_LAYOUT)/final.def" \
+    "clock-report CLOCK_DB=$(B_LAYOUT)/6_4_eco2_timing.odb REPORTS=$(B_REPORTS) SIGNOFF_OUT=$(B_SIGNOFF_OUT)" \
+    "reserve-report RESERVE_DB=$(B_LAYOUT)/6_4_eco2_timing.odb RESERVE_NS=$(B_RESERVE_NS) REPORTS=$(B_REPORTS) \
+        SIGNOFF_OUT=$(B_SIGNOFF_OUT)" \
+    "utilization" \
+    "scan SCAN_NETLIST=$(B_LAYOUT)/final.v SCAN_DIR=$(B)/scan" \
+    "reset-x RTL_FILES=\"$(B2_RTL)\""
+b-signoff: $(B_LAYOUT)/final.gds $(B_LAYOUT)/eco1_final.def b-synth
+	@mkdir -p $(LOGS); status=0; \
+	signoff run $(B_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B_SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff_b.log || status=1; \
+	signoff run $(B_SIGNOFF_CONFIG) $(B1_VARS) -j $(SIGNOFF_JOBS) --only equiv,frozen \
+	    --out $(B1_SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff_b1.log || status=1; \
+	for check in $(B_OWN_CHECKS); do \
+	    eval $(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
+	done; exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff $(BUILD)/handoff

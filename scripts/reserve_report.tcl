@@ -34,6 +34,6 @@ report_checks -path_delay max -to $worst_pin -digits 3 > $::env(RESERVE_REPORT)
 puts [format "reserve_report: %d decide and control-point registers, worst setup slack %.3f ns at %s" \
     [llength [lsort -unique [lmap pin $reserved_data_pins {get_property $pin instance}]]] $worst $worst_pin]
 if {$worst < $reserve} {
-    error [format "reserve_report: FAIL %.3f ns, under the %.2f ns kept for the near-parallel ECO" $worst $reserve]
+    error [format "reserve_report: FAIL %.3f ns, under the %.2f ns asked" $worst $reserve]
 }
-puts [format "reserve_report: PASS %.3f ns, at least the %.2f ns kept for the near-parallel ECO" $worst $reserve]
+puts [format "reserve_report: PASS %.3f ns, at least the %.2f ns asked" $worst $reserve]
