@@ -10,21 +10,31 @@ what the top level needs to place, feed, clock and time it.
 Pins
 ----
 
-Every pin lies on the die edge that the data flow gives it. The pin placer
-chose each pin's position within the regions below, and the A and B steppings
-keep the same pins, so the abstract of either stepping gives the positions. Horizontal edges
-carry pins on Metal2, vertical edges on Metal3.
+Every pin lies on the die edge that the data flow gives it, at the position
+that the pin order file (``flow/pin_order.tcl``) gives. The floorplan places
+the pins from that file, the floorplan check holds the placed pins to it, and
+the abstract of either stepping repeats it, since the A and B steppings keep
+the same pins. Each bus takes one position a bit, from its lowest bit up, on a
+fixed pitch. Horizontal edges carry pins on Metal2, vertical edges on Metal3.
+Positions are in um from the die's south-west corner, along the edge.
 
-=========  =========================================================  ===========
-Edge       Pins                                                       Layer
-=========  =========================================================  ===========
-west       ``seg_valid``, ``seg_ready``, ``seg_data[159:0]``          Metal3
-east       ``out_valid``, ``out_data[207:0]``, ``out_credit``,        Metal3
-           ``out_link_up``
-south      ring pins, from 30% to 45% of the core's width             Metal2
-south      scan pins, from 55% to 70% of the core's width             Metal2
-north      ``clk``, ``rst_n``, within 20 um of the centre             Metal2
-=========  =========================================================  ===========
+=========  ==================================  =========  ======================
+Edge       Pins                                Layer      Positions (um)
+=========  ==================================  =========  ======================
+west       ``seg_data[159:0]``, in five        Metal3     874.86 to 1,590.54,
+           groups of 32 beside the intake                 0.84 pitch in a group
+           macros' pin channels
+west       ``seg_valid``, ``seg_ready``        Metal3     1,628.34, 1,629.18
+east       ``out_data[207:0]``, in groups of   Metal3     973.98 to 2,068.92
+           64, 64, 64 and 16 beside the
+           output macros' pin channels
+east       ``out_valid``, ``out_link_up``,     Metal3     2,099.58 to 2,101.26
+           ``out_credit``
+south      ring pins                           Metal2     951.84 to 1,006.56
+south      ``scan_mode``, ``scan_en``,         Metal2     1,697.76 to 1,722.24,
+           ``scan_in[7:0]``, ``scan_out[7:0]``            1.44 pitch
+north      ``rst_n``, ``clk``                  Metal2     1,543.20, 1,544.16
+=========  ==================================  =========  ======================
 
 The intake pins span the height of the intake macro column and the output pins
 that of the output macro column, so the front end should abut the west edge
@@ -88,17 +98,11 @@ Hand-off views
 
 Each stepping is handed to the top level as a set of views of its routed
 layout. ``make handoff`` writes them for the A stepping into
-``build/handoff/A``. For the B stepping, give its layout folder, the database
-that its final views came from and the folder of its sign-off run::
-
-    make handoff STEPPING=B STEPPING_LAYOUT=build/b/layout \
-        STEPPING_DB=build/b/layout/6_4_eco2_timing.odb \
-        STEPPING_SIGNOFF=build/signoff/stroker-b
-
-The views are then written into ``build/handoff/B``. The parasitics are taken
-from the sign-off run, and only from a run whose inputs list the stepping's
-final DEF, so you must run the sign-off on a layout before its views can be
-made.
+``build/handoff/A`` and for the B stepping into ``build/handoff/B``. The
+parasitics are taken from the sign-off run of each stepping
+(``build/signoff/stroker`` and ``build/signoff/stroker-b``), and only from a
+run whose inputs list the stepping's final DEF, so you must run the sign-off on
+a layout before its views can be made.
 
 ==============================  ===============================================
 File                            Contents

@@ -474,8 +474,17 @@ with test errors up to 7.5 px where the normals are more than 10 degrees off.
 The reference model's B stepping carries this rule. The ECO 1 patch does not
 yet, so the built B stepping still sets the flag on such segments.
 
-The split also costs throughput. A straight piece's 511 tests run one after
-another in its own context, one test each round of the loop, so the needle
-outlines at the end of the workload leave most slots empty. On the B workload a
-simulation of the B RTL measured 0.5317 tests a cycle, a ratio of 0.620 against
-the 0.95 that the throughput target asks for.
+The split also costs throughput. A straight piece's 511 tests depend on one
+another, so they run one a loop round in the piece's own context and hold it
+for about 14,300 cycles. The 36 needles of the workload have two straight
+pieces each. A path holds its 5-bit tag until its last word has been written
+into the output buffer (Stroker interface, Order and path completion), so curve
+analysis cannot start the 32nd path after a needle until that needle is done,
+and the loop's other slots run empty meanwhile. On the B workload a simulation
+of the B RTL measured 0.5317 tests a cycle, a ratio of 0.620 against the 0.95
+that the throughput target asks for, and the model's schedule gives the same
+figure. With unlimited tags the schedule gives 0.883, because the last needles
+still run alone at the end. Neither cause can be removed by an ECO: the tag
+width is part of the output word, and the split of every near-parallel
+sub-curve is the first ECO itself. The target therefore stays open for the B
+stepping.
