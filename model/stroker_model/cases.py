@@ -385,7 +385,7 @@ CASES = {
 
 # B stepping cases
 
-def b_nearpar(case):
+def b_lines(case):
     # Split above the depth limit and emitted as lines at it, with either sign of the sine.
     # The A stepping accepts the first at depth 0 and the second at depth 2.
     case.path('rise 0.75', [('cubic', near_parallel(0.75))], 2, 1)
@@ -418,7 +418,7 @@ def b_sweep(case):
         case.path(shape, [(op, points)], half_width, sweep.TOLERANCE)
 
 
-def b_ticks(case):
+def b_straight(case):
     for label, dx, dy in (('horizontal', 1, 0), ('vertical', 0, 1), ('45 degrees', 1, 1)):
         case.path(f'tick {label}', [('cubic', [units(200 + 5 * f * dx, 200 + 5 * f * dy) for f in (0, 1 / 3, 2 / 3, 1)])],
                   2, 1 / 16)
@@ -427,12 +427,22 @@ def b_ticks(case):
     case.path('tick 135 degrees', [('cubic', [(23962, 18475), (23935, 18502), (23909, 18528), (23882, 18555)])], 2, 1 / 16)
 
 
+# The B stepping writes every case above as b_NAME, and these cases only in that stepping
 B_CASES = {
-    'b_nearpar': b_nearpar,
-    'b_overflow': b_overflow,
-    'b_sweep': b_sweep,
-    'b_ticks': b_ticks,
+    'lines': b_lines,
+    'overflow': b_overflow,
+    'sweep': b_sweep,
+    'straight': b_straight,
 }
+
+
+def stepping_cases(stepping):
+    """Cases that a stepping writes, by name."""
+    return CASES | B_CASES if stepping == 'B' else CASES
+
+
+def file_name(name, stepping):
+    return f'b_{name}' if stepping == 'B' else name
 
 
 # Files
@@ -459,8 +469,7 @@ def main():
     parser.add_argument('cases', nargs='*')
     args = parser.parse_args()
 
-    # Write the B stepping's own cases, named b_*, with the B stepping
-    cases = B_CASES if args.stepping == 'B' else CASES
+    cases = stepping_cases(args.stepping)
     command = COMMAND_B if args.stepping == 'B' else COMMAND
     if args.out != DEFAULT_OUT:
         command = command.replace('tests/cases', str(args.out))
@@ -469,8 +478,9 @@ def main():
         parser.error(f'no {args.stepping} stepping case {", ".join(unknown)}')
     args.out.mkdir(parents=True, exist_ok=True)
     for name in args.cases or list(cases):
-        stream = write_case(name, build(cases[name]), args.out, args.stepping, command)
-        print(f'{name}: {stream.intake_words} intake words, {len(stream.words)} output words, '
+        stem = file_name(name, args.stepping)
+        stream = write_case(stem, build(cases[name]), args.out, args.stepping, command)
+        print(f'{stem}: {stream.intake_words} intake words, {len(stream.words)} output words, '
               f'{len(stream.pieces)} pieces, {stream.paths} paths, {stream.tests} tests, '
               f'{stream.limit} at the depth limit' + (', overflow' if stream.overflow else ''))
 
