@@ -262,3 +262,14 @@ row stands beside this table.
      - 0 (router); LVS clean on the first trial
      - 93 added, 14 removed
      - --
+   * - r8
+     - frozen, pins from the pin order, commit c0a2a22
+     - ``make a-signoff`` with ``--release`` from a clean checkout: every layout check passes, ``record`` fails on the old figures, own skew 0.605 ns
+     - +0.175 (sign-off)
+     - 0
+     - +0.063 (fast)
+     - +0.063 (fast)
+     - 0 violations
+     - 0 (router, DRC, LVS)
+     - 121,391 placed
+     - 2.171

@@ -6,17 +6,17 @@ stroker,bench_empty_issue_cycles,599
 stroker,bench_tests_per_cycle,0.8325
 stroker,bench_traffic_end_ns,175255
 stroker,bench_traffic_start_ns,862.6
-stroker,cell_area_um2,2.15743e+06
+stroker,cell_area_um2,2.17091e+06
 stroker,core_area_um2,7.18891e+06
 stroker,die_area_um2,7.35453e+06
-stroker,excepted_endpoints,2514
+stroker,excepted_endpoints,2504
 stroker,exceptions,14
-stroker,hold_slack_ns,0.048887
+stroker,hold_slack_ns,0.063086
 stroker,max_delays_ns,7.14
 stroker,period_ns,7.14
-stroker,power_mw,210.075
-stroker,setup_slack_ns,0.237691
+stroker,power_mw,210.477
+stroker,setup_slack_ns,0.174881
 stroker,synth_cells,89591
 stroker,throughput_ratio,0.97125
-stroker,timed_endpoints,75085
-stroker,wire_length_um,8.21372e+06
+stroker,timed_endpoints,75101
+stroker,wire_length_um,8.28949e+06
