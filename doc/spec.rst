@@ -150,13 +150,13 @@ The middle of a loop runs backwards, so rule 3 leaves a loop its own normal
 unless its direction is too short to tell. The replaced normal is used both for
 the offset midpoint and as the end normal of the halves.
 
-The rule costs about 47 cells and 14 flops. The bit length of ``d`` is held as
-a 4-bit code, ``min(max(n - 6, 0), 10)``, from stage 11 to stage 13. Stage 14
-forms the flag from the code, the sine magnitude, the cosine (``1 - cos`` below
-2^14), the signs of ``d`` and the top bits of ``N0``, and shares ECO 1's
-near-parallel flag. The flag is registered at stages 14 and 15 and joins the
-select of the existing stage-16 multiplexer that takes ``N0`` for a zero
-direction, so no data path gets longer.
+In the ECO 1 patch the rule takes 31 gates and 13 flops. Stage 11 registers the
+bit length of ``d`` less one, saturated at 15, as a 4-bit code, and stages 12
+and 13 carry it. Stage 14 forms the flag from the code, the sine magnitude, the
+cosine (``1 - cos`` below 2^14), the signs of ``d`` and the top bits of ``N0``,
+and registers it. The flag joins the select of the stage-15 register that
+already makes the stage-16 multiplexer take ``N0`` for a zero direction, so no
+data path gets longer.
 
 Decide
 ~~~~~~
@@ -471,8 +471,9 @@ none of its 458,777 cases sets the flag, and the largest test error is
 0.0068 px. With the computed midpoint normal throughout, 202,777 of them set it,
 with test errors up to 7.5 px where the normals are more than 10 degrees off.
 
-The reference model's B stepping carries this rule. The ECO 1 patch does not
-yet, so the built B stepping still sets the flag on such segments.
+The reference model's B stepping and the ECO 1 patch carry this rule, and the
+B testbench's flag run checks the sweep's worst cases and the straight ticks
+against it.
 
 The split also costs throughput. A straight piece's 511 tests depend on one
 another, so they run one a loop round in the piece's own context and hold it

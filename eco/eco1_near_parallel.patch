@@ -1,6 +1,27 @@
+diff -ruN a/rtl/fit_direction.sv b/rtl/fit_direction.sv
+--- a/rtl/fit_direction.sv	2026-12-23 16:31:28.421021332 +0000
++++ b/rtl/fit_direction.sv	2026-12-23 16:31:38.923265747 +0000
+@@ -8,6 +8,7 @@
+   output logic         negative_x,
+   output logic         negative_y,
+   output logic         use_start_normal,
++  output logic [3:0]   length_code,
+   output logic [41:0]  chord
+ );
+ 
+@@ -84,6 +85,9 @@
+     negative_x <= direction_x[21];
+     negative_y <= direction_y[21];
+     use_start_normal <= direction_none;
++
++    // Keep the bit length less one, at most 15, for the midpoint normal rule
++    length_code <= shift[4] ? 4'd15 : shift[3:0];
+   end
+ 
+ endmodule
 diff -ruN a/rtl/fit_dispatch.sv b/rtl/fit_dispatch.sv
---- a/rtl/fit_dispatch.sv	2026-12-23 09:23:21.454373964 +0000
-+++ b/rtl/fit_dispatch.sv	2026-12-23 09:23:50.079209695 +0000
+--- a/rtl/fit_dispatch.sv	2026-12-23 16:31:28.421066988 +0000
++++ b/rtl/fit_dispatch.sv	2026-12-23 16:31:28.433526645 +0000
 @@ -9,6 +9,7 @@
    input  logic [3:0]   count_20,
    input  logic         valid_21,
@@ -20,8 +41,8 @@ diff -ruN a/rtl/fit_dispatch.sv b/rtl/fit_dispatch.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/fit_error.sv b/rtl/fit_error.sv
---- a/rtl/fit_error.sv	2026-12-23 09:23:21.454415602 +0000
-+++ b/rtl/fit_error.sv	2026-12-23 09:23:50.078862674 +0000
+--- a/rtl/fit_error.sv	2026-12-23 16:31:28.421119236 +0000
++++ b/rtl/fit_error.sv	2026-12-23 16:31:28.434163590 +0000
 @@ -12,6 +12,7 @@
    input  logic signed [19:0] offset_base_y,
    input  logic [127:0]       end_quads,
@@ -50,9 +71,44 @@ diff -ruN a/rtl/fit_error.sv b/rtl/fit_error.sv
  
  endmodule
 diff -ruN a/rtl/fit_loop.sv b/rtl/fit_loop.sv
---- a/rtl/fit_loop.sv	2026-12-23 09:23:21.454448413 +0000
-+++ b/rtl/fit_loop.sv	2026-12-23 09:23:50.079527080 +0000
-@@ -229,6 +229,7 @@
+--- a/rtl/fit_loop.sv	2026-12-23 16:31:28.421161265 +0000
++++ b/rtl/fit_loop.sv	2026-12-23 16:31:45.476155383 +0000
+@@ -199,6 +199,7 @@
+   logic        negative_x;
+   logic        negative_y;
+   logic        use_start_normal;
++  logic [3:0]  length_code;
+   logic [41:0] chord;
+ 
+   fit_direction u_direction (
+@@ -209,10 +210,14 @@
+     .negative_x(negative_x),
+     .negative_y(negative_y),
+     .use_start_normal(use_start_normal),
++    .length_code(length_code),
+     .chord(chord)
+   );
+ 
+-  // Normalize it, stages 12 to 16
++  // Normalize it, stages 12 to 16, or keep N0 by the sine from stage 13
++  logic [14:0] sine_magnitude;
++  logic        cosine_positive;
++
+   fit_normal u_normal (
+     .stage_clk(stage_clk[16:12]),
+     .magnitude_x(magnitude_x),
+@@ -220,6 +225,10 @@
+     .negative_x(negative_x),
+     .negative_y(negative_y),
+     .use_start_normal(use_start_normal),
++    .length_code(length_code),
++    .sine_magnitude(sine_magnitude),
++    .cosine_positive(cosine_positive),
++    .start_normal_early(start_normal[13]),
+     .start_normal(start_normal[15]),
+     .normal(mid_normal[16])
+   );
+@@ -229,6 +238,7 @@
    logic [21:0] numerator_left;
    logic [21:0] numerator_right;
    logic        straight;
@@ -60,13 +116,15 @@ diff -ruN a/rtl/fit_loop.sv b/rtl/fit_loop.sv
  
    fit_sine u_sine (
      .stage_clk(stage_clk[16:11]),
-@@ -240,9 +241,19 @@
+@@ -240,9 +250,21 @@
      .reciprocal(reciprocal),
      .numerator_left(numerator_left),
      .numerator_right(numerator_right),
 -    .straight(straight)
 +    .straight(straight),
-+    .near_parallel(near_parallel_14)
++    .near_parallel(near_parallel_14),
++    .sine_magnitude(sine_magnitude),
++    .cosine_positive(cosine_positive)
    );
  
 +  // Carry the near-parallel flag from stage 15 to decide on the free-running clock.
@@ -81,7 +139,7 @@ diff -ruN a/rtl/fit_loop.sv b/rtl/fit_loop.sv
    // Find the control points, stages 17 to 19
    logic signed [22:0] ctl_sel_left_x;
    logic signed [22:0] ctl_sel_left_y;
-@@ -294,6 +305,7 @@
+@@ -294,6 +316,7 @@
      .offset_base_y(offset_base_y),
      .end_quads(end_quads),
      .tolerance(tolerance[20]),
@@ -89,7 +147,7 @@ diff -ruN a/rtl/fit_loop.sv b/rtl/fit_loop.sv
      .pass_both(pass_both),
      .quads(quads)
    );
-@@ -315,6 +327,7 @@
+@@ -315,6 +338,7 @@
      .count_20(count[20]),
      .valid_21(valid[21]),
      .pass_both(pass_both),
@@ -97,20 +155,106 @@ diff -ruN a/rtl/fit_loop.sv b/rtl/fit_loop.sv
      .quads(quads),
      .curve(curve[21]),
      .start_normal(start_normal[21]),
+diff -ruN a/rtl/fit_normal.sv b/rtl/fit_normal.sv
+--- a/rtl/fit_normal.sv	2026-12-23 16:31:28.421209796 +0000
++++ b/rtl/fit_normal.sv	2026-12-23 16:31:45.475485386 +0000
+@@ -7,6 +7,10 @@
+   input  logic         negative_x,
+   input  logic         negative_y,
+   input  logic         use_start_normal,
++  input  logic [3:0]   length_code,
++  input  logic [14:0]  sine_magnitude,
++  input  logic         cosine_positive,
++  input  logic [31:0]  start_normal_early,
+   input  logic [31:0]  start_normal,
+   output logic [31:0]  normal
+ );
+@@ -26,6 +30,13 @@
+     end
+   endgenerate
+ 
++  // Carry the length code of the direction to stage 13
++  logic [3:0] length_code_12;
++  logic [3:0] length_code_13;
++
++  fit_register #(.WIDTH(4)) u_length_12 (.clk(stage_clk[12]), .d(length_code), .q(length_code_12));
++  fit_register #(.WIDTH(4)) u_length_13 (.clk(stage_clk[13]), .d(length_code_12), .q(length_code_13));
++
+   // Sum the squares, within 2^28 to 2^31
+   logic [30:0] square_sum;
+   logic [30:0] length_square;
+@@ -80,6 +91,33 @@
+     seed_14 <= seed_13;
+   end
+ 
++  // Keep N0 as the midpoint normal of a near-parallel sub-curve while bitlen(|sin|) + bitlen(d) <= 15.
++  // The rounding of the halves turns a short direction by more than the sine, so N0 is the better
++  // estimate there. Beyond 6 bits the direction must also point forward, so that a loop keeps its own normal.
++  logic signed [15:0] early_x;
++  logic signed [15:0] early_y;
++  logic               aligned;
++  logic               sine_fits;
++  logic               direction_short;
++  logic               along_x;
++  logic               forward;
++  logic               keep_start_14;
++
++  assign early_x = start_normal_early[15:0];
++  assign early_y = start_normal_early[31:16];
++  assign aligned = sine_magnitude < 15'd256 && cosine_positive;
++  assign sine_fits = length_code_13 != 4'd15 && (sine_magnitude >> (4'd14 - length_code_13)) == 15'd0;
++  assign direction_short = length_code_13 <= 4'd5;
++
++  // Judge forward on the larger axis of the tangent. N0.x is never 0 where |N0.y| is below 1/2, so its
++  // sign bit stands for N0.x > 0.
++  assign along_x = early_y[15:13] != 3'b000 && early_y[15:13] != 3'b111;
++  assign forward = along_x ? carried[13][30] == early_y[15] : carried[13][31] == !early_x[15];
++
++  always_ff @(posedge stage_clk[14]) begin
++    keep_start_14 <= aligned && sine_fits && (direction_short || forward);
++  end
++
+   // Refine to r1 = (r0 * (2^17 - (y - 2^16))) >> 17
+   logic signed [17:0] seed_signed;
+   logic signed [35:0] refined_sum;
+@@ -96,7 +134,7 @@
+     refined <= refined_sum[33:17];
+     turned_x <= carried[14][31] ? 16'(carried[14][29:15]) : -16'(carried[14][29:15]);
+     turned_y <= carried[14][30] ? -16'(carried[14][14:0]) : 16'(carried[14][14:0]);
+-    use_start_15 <= carried[14][32];
++    use_start_15 <= carried[14][32] || keep_start_14;
+   end
+ 
+   // Round each product to 14 fraction bits, half away from zero.
 diff -ruN a/rtl/fit_sine.sv b/rtl/fit_sine.sv
---- a/rtl/fit_sine.sv	2026-12-23 09:23:21.455077834 +0000
-+++ b/rtl/fit_sine.sv	2026-12-23 09:24:16.458317639 +0000
-@@ -10,7 +10,8 @@
+--- a/rtl/fit_sine.sv	2026-12-23 16:31:28.421430420 +0000
++++ b/rtl/fit_sine.sv	2026-12-23 16:31:45.475002691 +0000
+@@ -10,7 +10,10 @@
    output logic [19:0]  reciprocal,
    output logic [21:0]  numerator_left,
    output logic [21:0]  numerator_right,
 -  output logic         straight
 +  output logic         straight,
-+  output logic         near_parallel
++  output logic         near_parallel,
++  output logic [14:0]  sine_magnitude,
++  output logic         cosine_positive
  );
  
    // Form g = rnd(chord . N3, 14) early and carry it, which is narrower than carrying the chord
-@@ -129,6 +130,9 @@
+@@ -80,9 +83,11 @@
+     chord_term_13 <= chord_term_12;
+   end
+ 
++  // Flag a positive cosine, 1 - cos below 1.0, for the midpoint normal rule
++  assign cosine_positive = versine < 17'sd16384;
++
+   // Look up the reciprocal seed of |sine|
+   logic [15:0] sine_negated;
+-  logic [14:0] sine_magnitude;
+   logic [5:0]  table_index;
+   logic [2:0]  table_shift;
+   logic [19:0] table_seed;
+@@ -129,6 +134,9 @@
      chord_term_14 <= chord_term_13;
    end
  
@@ -133,8 +277,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +The B stepping's testbench is this one with the stepping's changes applied. It
 +reads the expected output of the B stepping, ``tests/cases/b_NAME``, for every
 +case ``NAME``, which ``python3 -m stroker_model.cases --stepping B`` writes.
-+Curved cases give the same words in both steppings, but a straight tick takes
-+511 tests and leaves as 256 lines in the B stepping. The runs core_reset,
++Only the arcs case gives the same words in both steppings. A straight tick
++takes 511 tests and leaves as 256 lines in the B stepping. The runs core_reset,
 +resets and ring therefore take their short cases from the cusp case instead of
 +the ticks case.
 +
