@@ -478,7 +478,9 @@ check-frozen:
 B_SIGNOFF_CONFIG := signoff/stroker_b.toml
 B_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-b
 B1_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-b1
-B1_VARS := -D variant=b1 -D start=$(LAYOUT)/final.def -D layout=eco1_final -D eco=eco1
+B1_VARS := -D variant=b1 -D start=$(LAYOUT)/final.def -D layout=eco1_final -D eco=eco1 \
+    -D 'new_flops=u_loop.u_direction.length_code*' -D 'new_stage_flops=u_loop.u_normal.u_length_1*' \
+    -D 'new_flag=u_loop.u_normal.keep_start_14*'
 B_RESERVE_NS := 0.0
 B_OWN_CHECKS := \
     "check-frozen FROZEN_DEF=$(B_LAYOUT)/eco1_final.def" \

@@ -5,12 +5,17 @@ name = "stroker-$variant"
 design = "design_b.json"
 
 # The B stepping is judged after ECO 2, against the database after ECO 1. ECO 1 alone is judged against the A
-# stepping with -D variant=b1 -D start=build/layout/final.def -D layout=eco1_final -D eco=eco1.
+# stepping with -D variant=b1 -D start=build/layout/final.def -D layout=eco1_final -D eco=eco1, and the names of
+# its own new flops: -D new_flops=u_loop.u_direction.length_code* -D new_stage_flops=u_loop.u_normal.u_length_1*
+# -D new_flag=u_loop.u_normal.keep_start_14*
 [vars]
 variant = "b"
 start = "build/b/layout/eco1_final.def"
 layout = "final"
 eco = "eco2"
+new_flops = "spare_ring_*"
+new_stage_flops = "u_ring.u_core_side.overflow*"
+new_flag = "u_ring.u_core_side.overflow_clear*"
 
 [files]
 synth = "build/b/$eco/synth/stroker.synth.v"
@@ -20,8 +25,8 @@ gds = "build/b/layout/final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["spare_decide_*", "spare_ring_*", "u_ring.u_core_side.overflow*"]
-reason = "an ECO keeps the macros, pins, outline, grid and clock tree, and moves no placed cell; the tie cells of the spare cells that an ECO uses are removed, and ECO 2's two new core flops join existing leaves of the tree"
+except = ["spare_decide_*", "$new_flops", "$new_stage_flops", "$new_flag"]
+reason = "an ECO keeps the macros, pins, outline, grid and clock tree, and moves no placed cell; the tie cells of the spare cells that an ECO uses are removed, and each ECO's new flops join existing leaves of the tree (ECO 1: 13 flops of the midpoint-normal rule; ECO 2: the flag and its pending clear)"
 
 [[goal]]
 figure = "cells_added"
