@@ -273,3 +273,14 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 121,391 placed
      - 2.171
+   * - b2
+     - A with both ECOs, midpoint-normal rule, commit 830e2b5
+     - both ECOs on the r8 database through make; B bench, coverage, crossings, slack, electrical, equiv and frozen pass
+     - +0.175 (sign-off)
+     - 0
+     - +0.063 (fast)
+     - +0.063 (fast)
+     - incremental, 0 violations
+     - 0 (router)
+     - 131 added, 14 removed
+     - --
