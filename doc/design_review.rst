@@ -157,10 +157,11 @@ Second review
        near-parallel sub-curve keeps ``N0`` as its midpoint normal where that
        is the better estimate, and the model's sweep of straight and
        collinear segments at 0 to 90 degrees, 1 to 400 px and half-widths of
-       1 to 6 px sets no flag in 458,777 cases. The ``b_*`` cases hold the
-       worst of them and a genuine overflow. The rule is not yet in the ECO 1
-       patch, so the built B stepping (run b1) still sets the flag on short
-       straight segments: open.
+       1 to 6 px sets no flag in 458,777 cases. The cases sweep and straight
+       hold the worst of them, and depth and mixed a genuine overflow. The
+       ECO 1 patch carries the rule, and the B testbench's flag run passes on
+       the built B stepping (run b2): the straight cases leave the flag clear
+       and the overflowing paths set it. Fixed.
    * - R2-5
      - high
      - With 512 tags, a path can still be emitting when its tag is given to a
