@@ -160,8 +160,8 @@ Second review
        1 to 6 px sets no flag in 458,777 cases. The cases sweep and straight
        hold the worst of them, and depth and mixed a genuine overflow. The
        ECO 1 patch carries the rule, and the B testbench's flag run passes on
-       the built B stepping (run b2): the straight cases leave the flag clear
-       and the overflowing paths set it. Fixed.
+       the B RTL (run b2): the straight cases leave the flag clear and the
+       overflowing paths set it. Fixed.
    * - R2-5
      - high
      - With 512 tags, a path can still be emitting when its tag is given to a
