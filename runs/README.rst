@@ -284,3 +284,14 @@ row stands beside this table.
      - 0 (router)
      - 131 added, 14 removed
      - --
+   * - r9
+     - A of r8 with both ECOs, commit be29a1c
+     - ``make b-signoff`` with ``--release`` from the clean checkout: 29 checks pass, throughput goal and record fail, own skew 0.616 ns
+     - +0.175 (sign-off)
+     - 0
+     - +0.063 (fast)
+     - +0.063 (fast)
+     - incremental, 0 violations
+     - 0 (router, DRC, LVS)
+     - 121,508 placed
+     - 2.173

@@ -20,3 +20,24 @@ stroker,synth_cells,89591
 stroker,throughput_ratio,0.97125
 stroker,timed_endpoints,75101
 stroker,wire_length_um,8.28949e+06
+stroker-b,bench_arcs_tests_per_cycle,0.6367
+stroker-b,bench_contexts,24
+stroker-b,bench_cycles,107597
+stroker-b,bench_empty_issue_cycles,34635
+stroker-b,bench_tests_per_cycle,0.5317
+stroker-b,bench_traffic_end_ns,761049
+stroker-b,bench_traffic_start_ns,862.6
+stroker-b,cell_area_um2,2.17347e+06
+stroker-b,core_area_um2,7.18891e+06
+stroker-b,die_area_um2,7.35453e+06
+stroker-b,excepted_endpoints,2514
+stroker-b,exceptions,14
+stroker-b,hold_slack_ns,0.062993
+stroker-b,max_delays_ns,7.14
+stroker-b,period_ns,7.14
+stroker-b,power_mw,147.851
+stroker-b,setup_slack_ns,0.174881
+stroker-b,synth_cells,89914
+stroker-b,throughput_ratio,0.620317
+stroker-b,timed_endpoints,75191
+stroker-b,wire_length_um,8.34303e+06
