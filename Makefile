@@ -165,14 +165,19 @@ $(STAMPS)/route.sig: $(LAYOUT)/5_1_grt.odb FORCE
 $(LAYOUT)/5_2_route.odb: $(STAMPS)/route.sig
 	$(call timed,5_2_route,DB_IN=$(LAYOUT)/5_1_grt.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/route.tcl)
 
-# Timing ECO on the routed design: repair on extracted wires, with the changed nets routed again
+# Timing ECO on the routed design: late gated clock branches moved up the tree, then repair on extracted wires, with
+# the changed nets routed again. Registers end at most 0.55 ns after the earliest macro clock pin, inside the
+# specification's 0.6 ns of skew.
+CLOCK_LATE_BUDGET := 0.55
 eco: $(LAYOUT)/5_3_eco.odb
 
 $(STAMPS)/eco.sig: $(LAYOUT)/5_2_route.odb FORCE
-	$(call sign,$< flow/timing_eco.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
+	$(call sign,$< flow/timing_eco.tcl flow/late_branches.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS) \
+	    late budget $(CLOCK_LATE_BUDGET))
 
 $(LAYOUT)/5_3_eco.odb: $(STAMPS)/eco.sig
-	$(call timed,5_3_eco,DB_IN=$(LAYOUT)/5_2_route.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) $(PNR_RUN) flow/timing_eco.tcl)
+	$(call timed,5_3_eco,DB_IN=$(LAYOUT)/5_2_route.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
+	    CLOCK_LATE_BUDGET=$(CLOCK_LATE_BUDGET) $(PNR_RUN) flow/timing_eco.tcl)
 
 # Final views: extracted parasitics, netlist and DEF
 final: $(LAYOUT)/final.def

@@ -427,6 +427,15 @@ A gate of a wide bank would otherwise stand far up the tree with a deep subtree
 behind it, and the builder would delay every other branch to match. The copies
 share the gate's enable and test enable, so the logic is unchanged.
 
+The builder hangs some gate copies on a leaf buffer and puts a root buffer
+below them, so their registers end later than the rest. On the routed design,
+the timing ECO stage moves the clock pin of the gate whose registers end latest
+from its buffer's output to that buffer's input, one gate at a time, while any
+register ends more than 0.55 ns after the earliest macro clock pin. Arrivals
+are read on the global routes, and a move is undone unless its registers end
+earlier with no other register later than before. The trunk, the H-tree and
+the ECO stages' tree are left as they are.
+
 ``ring_clk`` enters on the south edge, and the tree builder gives it a tree of
 its own. The insertion and skew of ``clk`` are measured by ``make
 clock-report`` over every register and macro clock pin at the slow corner. The

@@ -10,6 +10,13 @@ read_sdc $::env(SDC_FILE)
 apply_flow_margins
 set_propagated_clock [all_clocks]
 
+remove_fillers
+
+# Move the clock pins of late gated branches up the tree. The ECO stages leave this out, since they keep the tree.
+if {[info exists ::env(CLOCK_LATE_BUDGET)]} {
+    source flow/late_branches.tcl
+}
+
 # Time the routed wires with the kit's nominal extraction rules
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
@@ -19,7 +26,6 @@ puts [format "timing_eco: worst setup slack %.3f ns, worst hold slack %.3f ns be
 # Repair on the extracted wires and route the changed nets again. Sign-off reads the slow corner with 12% more
 # capacitance than the nominal rules give, which cost 0.22 ns on an SRAM read path (run r3), so setup is repaired to
 # a margin of 0.25 ns.
-remove_fillers
 hook_repair_routed $rules 0.25 0.0
 
 # Fill the rows again and join the new cells' supply pins

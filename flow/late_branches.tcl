@@ -1,0 +1,154 @@
+# Late gated clock branches
+
+# Read a pin's late clock arrival at the slow corner
+proc late_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    set late {}
+    foreach line [split $text \n] {
+        if {[regexp {^\(\S+ \^\) r \S+:(\S+) f \S+:(\S+)} $line -> rise fall]} {
+            foreach value [list $rise $fall] {
+                if {[string is double -strict $value]} {
+                    lappend late $value
+                }
+            }
+        }
+    }
+    if {![llength $late]} {
+        error "timing_eco: no clock arrival at [get_full_name $pin]"
+    }
+    return [tcl::mathfunc::max {*}$late]
+}
+
+# Find the earliest macro clock pin, and the register clock pins by name, which the timer gives without the
+# database's escapes. Clock arrivals are read on the global routes, ahead of extraction, because the extraction leaves
+# out the clock nets' wires (1.60 ns against sign-off's 2.60 ns at the latest register of run r8), where the routes'
+# estimate came within 6 ps.
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set earliest {}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    foreach name {A_CLK B_CLK} {
+        set pin [get_pins -quiet -of_objects $cell -filter "name == $name"]
+        if {[llength $pin]} {
+            lappend earliest [late_arrival $pin]
+        }
+    }
+}
+if {[llength $earliest] != 28} {
+    error "timing_eco: [llength $earliest] macro clock pins found, not 28"
+}
+set earliest [tcl::mathfunc::min {*}$earliest]
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_clock_pins [get_full_name $pin] $pin
+}
+
+# Return the earliest and latest register arrival below a clock net, through its buffers
+proc arrivals_below {net} {
+    global register_clock_pins
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend times {*}[arrivals_below [[$inst findITerm X] getNet]]
+            continue
+        }
+        set name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[dict exists $register_clock_pins $name]} {
+            lappend times [late_arrival [dict get $register_clock_pins $name]]
+        }
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# Return the clock gate whose registers end latest, with their earliest and latest arrival
+proc latest_gate {gates} {
+    set found {}
+    set latest 0.0
+    foreach gate $gates {
+        set span [arrivals_below [[$gate findITerm GCLK] getNet]]
+        if {[llength $span] && [lindex $span 1] > $latest} {
+            set latest [lindex $span 1]
+            set found [list $gate {*}$span]
+        }
+    }
+    if {![llength $found]} {
+        error "timing_eco: no register found below the clock gates"
+    }
+    return $found
+}
+
+# Reconnect a clock pin to another net, and route both nets again
+proc move_clock_pin {iterm net} {
+    set old [$iterm getNet]
+    global_route -start_incremental
+    $iterm disconnect
+    $iterm connect $net
+    foreach changed [list $old $net] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+# Move the clock pin of the gate whose registers end latest one level up the tree, from its buffer's output to that
+# buffer's input, until no register ends more than the budget after the earliest macro clock pin (0.55 ns, 0.05 ns inside the
+# skew limit). The tree builder hangs
+# some gate copies on a leaf and puts a root buffer below them, so their registers end a gate and three buffers below
+# the last shared buffer, 0.605 ns after the earliest macro clock pin (run r8). Taking that root buffer out instead
+# left the gate driving long leaf wires and made the branches later (0.988 ns), and moving 27 gates at once loaded
+# the buffers above them, which made others as late. A move is kept only where the gate's registers then end earlier,
+# no other register ends later than they did, and none comes before the earliest macro clock pin. The trunk and the
+# H-tree are left as built.
+set late_budget $::env(CLOCK_LATE_BUDGET)
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates $inst
+    }
+}
+set tried 0
+set moves 0
+lassign [latest_gate $gates] gate first last
+puts [format "timing_eco: earliest macro clock pin %.3f ns, latest register %.3f ns below %s" $earliest $last \
+    [$gate getName]]
+while {$last - $earliest > $late_budget && $tried < 48} {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [regexp {^clk_(trunk|h|tap)_} [$buffer getName]]} {
+        break
+    }
+
+    # Move the pin, and undo the move unless the latest register ends earlier
+    incr tried
+    move_clock_pin $clock_pin [[$buffer findITerm A] getNet]
+    lassign [arrivals_below [[$gate findITerm GCLK] getNet]] moved_first moved_last
+    lassign [latest_gate $gates] next_gate next_first next_last
+    if {$moved_last < $last - 0.02 && $next_last <= $last && $moved_first >= $earliest} {
+        incr moves
+        puts [format "timing_eco: clock pin of %s moved up, its registers from %.3f to %.3f ns, latest register %.3f ns" \
+            [$gate getName] $moved_first $moved_last $next_last]
+        lassign [list $next_gate $next_first $next_last] gate first last
+    } else {
+        move_clock_pin $clock_pin $net
+        puts [format "timing_eco: clock pin of %s left, since its registers would end at %.3f ns and the latest register at %.3f ns" \
+            [$gate getName] $moved_last $next_last]
+        break
+    }
+}
+puts [format "timing_eco: %d clock pins moved up, latest register %.3f ns, %.3f ns after the earliest macro clock pin" \
+    $moves $last [expr {$last - $earliest}]]
+
+# Route the changed clock nets
+if {$tried} {
+    detailed_route -output_drc $reports/5_3_eco_tree_drc.rpt -verbose 1
+}
