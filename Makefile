@@ -217,9 +217,12 @@ clock-report: $(CLOCK_DB)
 	    scripts/clock_report.tcl)
 
 # Setup slack kept at the decide stage and control-point select for the near-parallel ECO, on the sign-off extraction
+# The floor has a name of its own, since RESERVE_NS is an input of every stage from synthesis on.
 RESERVE_DB ?= $(LAYOUT)/$(FINAL_FROM).odb
+RESERVE_FLOOR_NS ?= $(RESERVE_NS)
 reserve-report: $(RESERVE_DB)
-	$(call timed,reserve_report,DB_IN=$< RESERVE_REPORT=$(REPORTS)/reserve.rpt $(SIGNOFF_SPEF) $(PNR_RUN) \
+	$(call timed,reserve_report,DB_IN=$< RESERVE_REPORT=$(REPORTS)/reserve.rpt RESERVE_FLOOR_NS=$(RESERVE_FLOOR_NS) \
+	    $(SIGNOFF_SPEF) $(PNR_RUN) \
 	    scripts/reserve_report.tcl)
 
 # Starting utilization and the outline that its targets give
@@ -491,7 +494,7 @@ B_OWN_CHECKS := \
     "check-frozen FROZEN_DEF=$(B_LAYOUT)/eco1_final.def" \
     "check-frozen FROZEN_DEF=$(B_LAYOUT)/final.def" \
     "clock-report CLOCK_DB=$(B_LAYOUT)/6_4_eco2_timing.odb REPORTS=$(B_REPORTS) SIGNOFF_OUT=$(B_SIGNOFF_OUT)" \
-    "reserve-report RESERVE_DB=$(B_LAYOUT)/6_4_eco2_timing.odb RESERVE_NS=$(B_RESERVE_NS) REPORTS=$(B_REPORTS) \
+    "reserve-report RESERVE_DB=$(B_LAYOUT)/6_4_eco2_timing.odb RESERVE_FLOOR_NS=$(B_RESERVE_NS) REPORTS=$(B_REPORTS) \
         SIGNOFF_OUT=$(B_SIGNOFF_OUT)" \
     "utilization" \
     "scan SCAN_NETLIST=$(B_LAYOUT)/final.v SCAN_DIR=$(B)/scan" \

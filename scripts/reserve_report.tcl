@@ -16,7 +16,7 @@ foreach {corner spef} [list slow $::env(SPEF_SLOW) fast $::env(SPEF_FAST)] {
 
 # Find the decide-stage and control-point select registers, and their worst setup slack against the sign-off
 # uncertainty alone
-set reserve $::env(RESERVE_NS)
+set reserve $::env(RESERVE_FLOOR_NS)
 set_clock_uncertainty -setup 0.2 $reserved_clock_pins
 if {![llength $reserved_data_pins]} {
     error "reserve_report: no register matches $::env(RESERVE_PATTERN)"
