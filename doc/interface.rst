@@ -263,9 +263,12 @@ CYCLES and EMPTY start at the first issue after the reset or CLEAR, so EMPTY
 leaves out the empty slots before it. A snapshot reads both as 0 until the first
 decision after that issue.
 
-A write to CONTROL is carried to the core by a handshake, so the core sees it
-about four cycles of ``ring_clk`` later. The core keeps its own copy of the
-control word. Writes that arrive while a transfer is under way are merged: the
+A write to CONTROL is carried to the core by a handshake, and the core keeps
+its own copy of the control word. When no transfer is under way, the node
+raises its request at the second rising edge of ``ring_clk`` after the edge that
+samples the data byte of the write. The core takes the word at the third rising
+edge of ``clk`` after the request rises, or at the fourth, as it takes a
+snapshot. Writes that arrive while a transfer is under way are merged: the
 core then receives the latest word once more, and a CLEAR in any of the merged
 writes clears the counters once. After a core reset the core asks for the word
 again, and the ring node sends it. Until that word arrives the core's copy of
