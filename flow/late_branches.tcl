@@ -98,14 +98,12 @@ proc move_clock_pin {iterm net} {
 }
 
 # Move the clock pin of the gate whose registers end latest one level up the tree, from its buffer's output to that
-# buffer's input, until no register ends more than the budget after the earliest macro clock pin (0.55 ns, 0.05 ns inside the
-# skew limit). The tree builder hangs
-# some gate copies on a leaf and puts a root buffer below them, so their registers end a gate and three buffers below
-# the last shared buffer, 0.605 ns after the earliest macro clock pin (run r8). Taking that root buffer out instead
-# left the gate driving long leaf wires and made the branches later (0.988 ns), and moving 27 gates at once loaded
-# the buffers above them, which made others as late. A move is kept only where the gate's registers then end earlier,
-# no other register ends later than they did, and none comes before the earliest macro clock pin. The trunk and the
-# H-tree are left as built.
+# buffer's input, while any register ends more than the budget after the earliest macro clock pin. The tree builder
+# hangs some gate copies on a leaf with a root buffer below them, and their registers ended 0.605 ns after that pin
+# (run r8). Taking the root buffer out left the gate driving long leaf wires, which made those branches later
+# (0.988 ns, run k1), and moving 27 gates at once loaded the buffers above them, which made others as late (run k2).
+# A move is kept only where the gate's registers then end earlier, no other register ends later than they did, and
+# none comes before the earliest macro clock pin. The trunk and the H-tree are left as built.
 set late_budget $::env(CLOCK_LATE_BUDGET)
 set gates {}
 foreach inst [$block getInsts] {
