@@ -6,20 +6,20 @@ stroker,bench_empty_issue_cycles,599
 stroker,bench_tests_per_cycle,0.8325
 stroker,bench_traffic_end_ns,175255
 stroker,bench_traffic_start_ns,862.6
-stroker,cell_area_um2,2.17091e+06
+stroker,cell_area_um2,2.17093e+06
 stroker,core_area_um2,7.18891e+06
 stroker,die_area_um2,7.35453e+06
 stroker,excepted_endpoints,2504
 stroker,exceptions,14
-stroker,hold_slack_ns,0.063086
+stroker,hold_slack_ns,0.063084
 stroker,max_delays_ns,7.14
 stroker,period_ns,7.14
-stroker,power_mw,210.477
-stroker,setup_slack_ns,0.174881
+stroker,power_mw,210.489
+stroker,setup_slack_ns,0.134381
 stroker,synth_cells,89591
 stroker,throughput_ratio,0.97125
 stroker,timed_endpoints,75101
-stroker,wire_length_um,8.28949e+06
+stroker,wire_length_um,8.28907e+06
 stroker-b,bench_arcs_tests_per_cycle,0.6367
 stroker-b,bench_contexts,24
 stroker-b,bench_cycles,107597
@@ -27,17 +27,17 @@ stroker-b,bench_empty_issue_cycles,34635
 stroker-b,bench_tests_per_cycle,0.5317
 stroker-b,bench_traffic_end_ns,761049
 stroker-b,bench_traffic_start_ns,862.6
-stroker-b,cell_area_um2,2.17347e+06
+stroker-b,cell_area_um2,2.1735e+06
 stroker-b,core_area_um2,7.18891e+06
 stroker-b,die_area_um2,7.35453e+06
 stroker-b,excepted_endpoints,2514
 stroker-b,exceptions,14
-stroker-b,hold_slack_ns,0.062993
+stroker-b,hold_slack_ns,0.063189
 stroker-b,max_delays_ns,7.14
 stroker-b,period_ns,7.14
-stroker-b,power_mw,147.851
-stroker-b,setup_slack_ns,0.174881
+stroker-b,power_mw,147.86
+stroker-b,setup_slack_ns,0.13438
 stroker-b,synth_cells,89914
 stroker-b,throughput_ratio,0.620317
 stroker-b,timed_endpoints,75191
-stroker-b,wire_length_um,8.34303e+06
+stroker-b,wire_length_um,8.34255e+06
