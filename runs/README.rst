@@ -295,3 +295,36 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 121,508 placed
      - 2.173
+   * - k1
+     - as r8
+     - timing ECO with the root buffer taken out of nine late gated branches; sign-off slack and electrical: skew 0.988 ns
+     - +0.139 (sign-off)
+     - 0
+     - +0.063 (fast)
+     - not read
+     - 0 violations
+     - 0 (router)
+     - as r8
+     - --
+   * - k2
+     - as r8
+     - timing ECO with 52 late gates moved up the tree in two passes; global routes only: latest register 2.608 ns
+     - not run
+     - --
+     - --
+     - --
+     - 0 violations
+     - 0 (router)
+     - as r8
+     - --
+   * - k3
+     - as r8, commit a7d6f1c
+     - timing ECO with the late-branch step, nine gates moved; sign-off slack, electrical and record, own clock report: skew 0.525 ns
+     - +0.134 (sign-off)
+     - 0
+     - +0.063 (fast)
+     - +0.063 (fast)
+     - 0 violations
+     - 0 (router)
+     - as r8
+     - 2.171
