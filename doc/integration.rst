@@ -125,7 +125,7 @@ and its blockages Metal1 to Metal5. At each corner the block is timed from its
 database and parasitics, and the model is timed as a top times it, under the
 same derates and an output load of 0.05 pF. Every input's setup and hold
 requirement and every output's latest and earliest delay must then agree to
-5 ps. On the A stepping of run r8, 782 arcs were compared at each corner. The
+5 ps. On the A stepping of run r10, 782 arcs were compared at each corner. The
 checks agreed to 0.1 ps and the output delays to 2.9 ps, which comes from the model's
 interpolation between its load points.
 
@@ -182,8 +182,8 @@ The block's port budgets count from the mean clock arrival at its registers,
 so your tree must reach the block's ``clk`` pin earlier than your own
 interface registers by the block's insertion. Then the block's registers and
 the registers of the path front end and the rasterizer see the same edge. The
-insertion was measured by ``make handoff`` on the A stepping's layout of run r8
-(final DEF sha256 ``b52cd5a4...``) from the clock pin, without a driver,
+insertion was measured by ``make handoff`` on the A stepping's layout of run r10
+(final DEF sha256 ``27ff6f8d...``) from the clock pin, without a driver,
 with the 5% derates and the sign-off parasitics. The mean leaves out the
 macros and clock gates. The earliest and latest take every register and macro
 clock pin.
@@ -191,9 +191,9 @@ clock pin.
 =================  ============  ================  ==============
 Corner             ``clk`` mean  ``clk`` earliest  ``clk`` latest
 =================  ============  ================  ==============
-slow_1p08V_125C    2.214 ns      1.753 ns          2.542 ns
-typ_1p20V_25C      1.443 ns      1.141 ns          1.672 ns
-fast_1p32V_m40C    1.001 ns      0.797 ns          1.167 ns
+slow_1p08V_125C    2.214 ns      1.753 ns          2.463 ns
+typ_1p20V_25C      1.443 ns      1.141 ns          1.613 ns
+fast_1p32V_m40C    1.001 ns      0.797 ns          1.128 ns
 =================  ============  ================  ==============
 
 The ring ports count from the mean arrival of ``ring_clk`` in the same way.
@@ -201,10 +201,10 @@ Its insertion is 0.789, 0.507 and 0.347 ns on average at the slow, typical and
 fast corners.
 
 A driver on ``clk`` adds to these figures. With the constraints'
-``sg13g2_buf_4`` the sign-off run read a mean of 2.273 ns at the slow corner.
+``sg13g2_buf_4`` the sign-off run read a mean of 2.269 ns at the slow corner.
 The models' clock tree arcs give the earliest and latest insertion without
-derates (1.853 and 2.337 ns at the slow corner) for a tree builder that reads
-them.
+derates (1.845 and 2.346 ns at the slow corner with a sharp edge) for a tree
+builder that reads them.
 
 B stepping at the ports
 -----------------------

@@ -328,3 +328,14 @@ row stands beside this table.
      - 0 (router)
      - as r8
      - 2.171
+   * - r10
+     - frozen, late-branch step, both ECOs, commit 788e0ba
+     - ``make signoff`` with ``--release`` from a clean checkout, release 1.0: A SIGNOFF PASS, B 30 checks pass and the throughput goal fails, every own check passes
+     - +0.134 (sign-off)
+     - 0
+     - +0.063 (fast)
+     - +0.063 (fast)
+     - 0 violations
+     - 0 (router, DRC, LVS)
+     - 121,391 (A), 121,509 (B) placed
+     - 2.171 (A), 2.174 (B)
