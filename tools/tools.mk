@@ -33,16 +33,30 @@ EQCHECK_DONT_CARE := ^(x|undriven|full_case|parallel_case)
 
 # Equivalence of a placed database with its RTL: the reference from the RTL, the netlist from the database, and the
 # checker's job, which wants real paths and its inputs one folder down. Arguments: database, RTL files, synthesis
-# folder (for its register hints), output folder.
+# folder (for its register hints), output folder, and the ECO patches to apply to the database first, if any.
 comma := ,
 define EQUIV_RECIPE
 @rm -rf $(4) && mkdir -p $(4)/in && cp -r $(3)/stages $(4)/in/stages
 $(call timed,$(notdir $(4))_ref,$(SYNTH_REF) -o $(4)/in/ref.v --findings $(4)/in/ref.found $(2))
-$(call timed,$(notdir $(4))_netlist,DB_IN=$(1) NETLIST_OUT=$(4)/in/net.v $(PNR_RUN) tools/equiv/netlist.tcl)
+$(call timed,$(notdir $(4))_netlist,DB_IN=$(1) NETLIST_OUT=$(4)/in/net.v $(if $(5),ECO_PATCHES="$(5)") $(PNR_RUN) \
+    tools/equiv/netlist.tcl)
 @sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(subst $() $(),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))'))|" \
     -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
     -e "s|@GOLDEN_X@|$$(grep -qE '$(EQCHECK_DONT_CARE)' $(4)/in/ref.found && echo dont_care || echo free)|" \
     tools/equiv/$(DESIGN).yaml.in > $(4)/job.yaml
+$(call timed,$(notdir $(4)),(cd "$$(realpath $(4))" && $(EQCHECK) --config job.yaml))
+endef
+
+# Equivalence of a routed database with a placed one, the step that the checker decides where the RTL against the
+# routed netlist stays open. Arguments: placed database, the ECO patches to apply to it, routed database, output
+# folder.
+define EQUIV_NETLISTS_RECIPE
+@rm -rf $(4) && mkdir -p $(4)/in
+$(call timed,$(notdir $(4))_placed,DB_IN=$(1) NETLIST_OUT=$(4)/in/placed.v $(if $(2),ECO_PATCHES="$(2)") $(PNR_RUN) \
+    tools/equiv/netlist.tcl)
+$(call timed,$(notdir $(4))_netlist,DB_IN=$(3) NETLIST_OUT=$(4)/in/net.v $(PNR_RUN) tools/equiv/netlist.tcl)
+@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(subst $() $(),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))'))|" \
+    -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv/netlists.yaml.in > $(4)/job.yaml
 $(call timed,$(notdir $(4)),(cd "$$(realpath $(4))" && $(EQCHECK) --config job.yaml))
 endef
 
