@@ -54,7 +54,7 @@ export SDC_FILE := $(SDC_FUNC)
 export REPORTS_DIR := $(REPORTS)
 export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff a-signoff b-signoff early equiv equiv-check check-floorplan handoff handoff-views b-sources b-synth eco1 eco2 b-gds equiv-eco1 equiv-eco2 flow-ci picture clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff a-signoff b-signoff early equiv equiv-routed equiv-check check-floorplan handoff handoff-views b-sources b-synth eco1 eco2 b-gds equiv-eco1 equiv-eco2 flow-ci picture clean FORCE
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
@@ -355,6 +355,10 @@ equiv: $(LAYOUT)/3_place.odb
 	$(call EQUIV_RECIPE,$<,$(RTL_FILES),$(SYNTH_DIR),$(EQ_DIR))
 
 # Equivalence of any database with any RTL, for an ECO: EQ_DB, EQ_RTL, EQ_SYNTH (synthesis of that RTL) and EQ_OUT
+# Routed netlist against the placed one, which make equiv proves against the RTL
+equiv-routed: $(LAYOUT)/3_place.odb $(LAYOUT)/5_3_eco.odb
+	$(call EQUIV_NETLISTS_RECIPE,$(LAYOUT)/3_place.odb,,$(LAYOUT)/5_3_eco.odb,$(BUILD)/equiv_routed)
+
 equiv-check:
 	@test -n "$(EQ_DB)" -a -n "$(EQ_RTL)" -a -n "$(EQ_SYNTH)" -a -n "$(EQ_OUT)" || { echo "make: give EQ_DB, EQ_RTL, EQ_SYNTH and EQ_OUT"; exit 1; }
 	$(call EQUIV_RECIPE,$(EQ_DB),$(EQ_RTL),$(EQ_SYNTH),$(EQ_OUT))
@@ -448,12 +452,17 @@ $(B_LAYOUT)/final.gds: $(B_LAYOUT)/final.def scripts/def2gds.py $(TECH_LEF) $(SC
 	    $(foreach gds,$(SC_GDS) $(MACRO_GDS),--gds $(gds)) \
 	    --map $(PLATFORM_DIR)/sg13g2.map --lyt $(PLATFORM_DIR)/sg13g2.lyt --out $@)
 
-# Equivalence of each ECO's routed netlist with its patched RTL
-equiv-eco1: $(B_LAYOUT)/6_2_eco1_timing.odb $(B)/eco1/synth/$(DESIGN).synth.v
-	$(call EQUIV_RECIPE,$<,$(B1_RTL),$(B)/eco1/synth,$(B)/equiv_eco1)
+# Equivalence of each ECO in two proofs: its patches on the placed A database against its patched RTL, then its
+# routed netlist against that patched placed netlist. The checker does not decide the RTL against a routed netlist
+# within its budget, because of the clock gate copies that the tree stage makes.
+equiv-eco1: $(LAYOUT)/3_place.odb $(B_LAYOUT)/6_2_eco1_timing.odb $(B)/eco1/synth/$(DESIGN).synth.v
+	$(call EQUIV_RECIPE,$(LAYOUT)/3_place.odb,$(B1_RTL),$(B)/eco1/synth,$(B)/equiv_eco1,eco/eco1.tcl)
+	$(call EQUIV_NETLISTS_RECIPE,$(LAYOUT)/3_place.odb,eco/eco1.tcl,$(B_LAYOUT)/6_2_eco1_timing.odb,$(B)/equiv_eco1_routed)
 
-equiv-eco2: $(B_LAYOUT)/6_4_eco2_timing.odb $(B)/eco2/synth/$(DESIGN).synth.v
-	$(call EQUIV_RECIPE,$<,$(B2_RTL),$(B)/eco2/synth,$(B)/equiv_eco2)
+ECO_SCRIPTS := eco/eco1.tcl eco/eco2.tcl
+equiv-eco2: $(LAYOUT)/3_place.odb $(B_LAYOUT)/6_4_eco2_timing.odb $(B)/eco2/synth/$(DESIGN).synth.v
+	$(call EQUIV_RECIPE,$(LAYOUT)/3_place.odb,$(B2_RTL),$(B)/eco2/synth,$(B)/equiv_eco2,$(ECO_SCRIPTS))
+	$(call EQUIV_NETLISTS_RECIPE,$(LAYOUT)/3_place.odb,$(ECO_SCRIPTS),$(B_LAYOUT)/6_4_eco2_timing.odb,$(B)/equiv_eco2_routed)
 
 # Layout pictures of the placed and the routed design, and of the placed design by unit
 picture: $(REPORTS)/3_place.png $(REPORTS)/final.png $(REPORTS)/3_place_units.png

@@ -548,11 +548,14 @@ set max_loads 8
 proc rule_flop {name anchor data {master sg13g2_sdfrbpq_1}} {
     set clock [pin_net $anchor CLK]
     set enable [pin_net $anchor SCE]
-    if {![string match clknet_* [$clock getName]]} {
-        error "eco1: [$anchor getName] is clocked from [$clock getName], not a net of the clock tree"
-    }
-    if {[net_loads $clock] >= $::max_loads} {
-        error "eco1: [$clock getName] of [$anchor getName] has no room for another load"
+    # The equivalence check also applies the patch to the placed database, where no tree stands yet
+    if {![info exists ::env(ECO_ON_PLACED)]} {
+        if {![string match clknet_* [$clock getName]]} {
+            error "eco1: [$anchor getName] is clocked from [$clock getName], not a net of the clock tree"
+        }
+        if {[net_loads $clock] >= $::max_loads} {
+            error "eco1: [$clock getName] of [$anchor getName] has no room for another load"
+        }
     }
     if {[net_loads $enable] >= $::max_loads} {
         set enable [scan_enable_near $anchor]
