@@ -196,6 +196,10 @@ typ_1p20V_25C      1.443 ns      1.141 ns          1.613 ns
 fast_1p32V_m40C    1.001 ns      0.797 ns          1.128 ns
 =================  ============  ================  ==============
 
+The B stepping's views of run r10 give a mean within 1 ps of these (2.215,
+1.444 and 1.002 ns) and a latest arrival of 2.464, 1.614 and 1.128 ns, since
+its new flops join existing leaves.
+
 The ring ports count from the mean arrival of ``ring_clk`` in the same way.
 Its insertion is 0.789, 0.507 and 0.347 ns on average at the slow, typical and
 fast corners.
