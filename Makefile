@@ -517,5 +517,31 @@ b-signoff: $(B_LAYOUT)/final.gds $(B_LAYOUT)/eco1_final.def b-synth
 	    eval $(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
 
+# The kit's extra DRC rules on each stepping's GDS. The committed configuration keeps them off, as a release of this
+# size does, so make writes a copy with them on under build/ and runs the DRC check alone from it.
+EXTRA_DRC := $(BUILD)/drc_extra
+# The extra rules of one stepping ran past 180 minutes at two cores with the other stepping beside it (run d2), so the
+# copy also raises the command's patience, which multiplies its time-outs.
+EXTRA_DRC_JOBS ?= 4
+EXTRA_DRC_PATIENCE ?= 6
+define extra_drc_config
+@mkdir -p $(EXTRA_DRC)
+@sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '/^design = /a patience = $(EXTRA_DRC_PATIENCE)' $(1) > $(2)
+@grep -qx 'extra_rules = true' $(2) || { echo "make: $(1) has no extra_rules line to turn on"; exit 1; }
+endef
+
+.PHONY: drc-extra drc-extra-a drc-extra-b
+drc-extra: drc-extra-a drc-extra-b
+
+drc-extra-a: $(LAYOUT)/final.gds
+	$(call extra_drc_config,$(SIGNOFF_CONFIG),$(EXTRA_DRC)/$(DESIGN).toml)
+	$(call timed,drc_extra_a,signoff run $(EXTRA_DRC)/$(DESIGN).toml --only drc -j $(EXTRA_DRC_JOBS) \
+	    --out $(BUILD)/signoff/$(DESIGN).drc_extra)
+
+drc-extra-b: $(B_LAYOUT)/final.gds
+	$(call extra_drc_config,$(B_SIGNOFF_CONFIG),$(EXTRA_DRC)/$(DESIGN)_b.toml)
+	$(call timed,drc_extra_b,signoff run $(EXTRA_DRC)/$(DESIGN)_b.toml --only drc -j $(EXTRA_DRC_JOBS) \
+	    --out $(BUILD)/signoff/$(DESIGN)-b.drc_extra)
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff $(BUILD)/handoff

@@ -339,3 +339,14 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 121,391 (A), 121,509 (B) placed
      - 2.171 (A), 2.174 (B)
+   * - d2
+     - released A and B, commit 609de93
+     - ``make drc-extra-a`` and ``drc-extra-b`` side by side: front, back and well groups 0 markers on both, extra groups stopped by the 180-minute time-out
+     - --
+     - --
+     - --
+     - --
+     - --
+     - not finished (extra groups)
+     - as r10
+     - as r10
