@@ -134,6 +134,23 @@ carries the path end flag. Since the output buffer keeps its order, the
 rasterizer always sees a path's path end word before any word of a later path
 with the same tag.
 
+The C stepping changes this contract. When a context splits a sub-curve and
+the two-entry hand-off buffer has room, the right half goes to the next free
+context instead of onto the context's own stack (Stroker specification, C
+stepping). A piece can then arrive as several runs, from different contexts or
+from one context at different times, interleaved with any other words. The
+words of a run leave in order along the curve, with a gap wherever the run
+handed a part off, and a context can emit a handed-off part of an older segment
+after words of a newer one. The runs carry each word of the piece exactly once,
+with the B stepping's quadratics, tag and piece end flag. Piece end therefore
+still marks the piece's last word along the curve, but in the C stepping it is
+not always the piece's last word to arrive, and the words of one context up to
+a piece end are not always one piece. A rasterizer for the C stepping must take
+each word on its own, as an edge of its path, and must not join words by their
+arrival order or by their context. The path end flag keeps its meaning: it is
+carried by the word that ends the last open run of a closed path, and every
+word of the path arrives before it.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -144,6 +161,13 @@ subdivision stack port           At most one access a cycle: a push of the
                                  right half after a split, or a pop after an
                                  accept, both from the decide stage of one
                                  context. New pieces never use the stack.
+hand-off buffer, C stepping      A write from the decide stage and a take at
+                                 the issue stage can fall in one cycle. The
+                                 room test counts the entries held and a
+                                 hand-off decided in the cycle before, and
+                                 leaves out a take in the same cycle. A free
+                                 context takes the oldest entry ahead of the
+                                 piece queue.
 two-port FIFO addresses          The intake and output FIFOs never read an
                                  address in the cycle in which it is written.
                                  A word written in a cycle is readable from
@@ -154,15 +178,24 @@ output FIFO full                 A pass whose word would find no room,
                                  within its context is kept.
 order within a context           Words of a piece leave in order along the
                                  curve, and a context's pieces in the order
-                                 of the segments.
+                                 of the segments. In the C stepping only the
+                                 words of a run are in order, and a context
+                                 can take a handed-off part of an older
+                                 segment after a newer piece.
 order between contexts           Free. Pieces are handed to contexts in
                                  segment order, but their words interleave.
 path tag count                   A piece entering the queue and a piece
                                  completing in the same cycle under one tag
-                                 leave its count unchanged.
+                                 leave its count unchanged. In the C stepping
+                                 the count is one of open runs: a piece
+                                 entering and a hand-off under one tag raise
+                                 it by two, a piece entering and a run ending
+                                 leave it unchanged.
 path completion                  The word that completes the last
                                  outstanding piece of a closed path carries
-                                 path end. A new path waits for its tag.
+                                 path end. A new path waits for its tag. In
+                                 the C stepping it is the word that ends the
+                                 last open run.
 context record                   A context is loaded only at its own issue
                                  slot and updated only 23 stages later, so
                                  the two writes never name one context.

@@ -181,7 +181,9 @@ At its issue slot a context takes exactly one of three sources: its own
 returned sub-curve (the left half after a split, or the whole sub-curve after
 a replay), the entry popped from its stack, or, when it is free, the next piece
 from the piece queue. The stack therefore sees at most one access a cycle, a
-push on a split or a pop on an accept, and piece loading never uses it.
+push on a split or a pop on an accept, and piece loading never uses it. In the C
+stepping a free context can also take a handed-off right half, ahead of the
+piece queue (C stepping, Hand-off buffer).
 
 A sub-curve that passes but whose word would find no room in the output FIFO,
 counting the words already on their way to it, becomes a replay: it issues again
@@ -498,3 +500,127 @@ still run alone at the end. Neither cause can be removed by an ECO: the tag
 width is part of the output word, and the split of every near-parallel
 sub-curve is the first ECO itself. The target therefore stays open for the B
 stepping.
+
+C stepping
+----------
+
+The C stepping is a full-layer respin that keeps the B stepping's function and
+spreads a piece's dependent tests over free contexts, so that the loop's slots
+stay busy on the B workload. Its arithmetic, its word set for every path, its
+ports, ring registers, resets and reset behaviour are those of the B stepping.
+Only the grouping of a piece's words into runs and their order between contexts
+change.
+
+Hand-off buffer
+~~~~~~~~~~~~~~~
+
+A two-entry hand-off buffer sits beside the decide stage. When a sub-curve is
+split and the buffer has room, its right half goes into the buffer instead of
+onto the context's stack, together with its depth, its end normals and the
+path's half-width, tolerance and tag. The context's stack count is then left
+unchanged and the stack port is not used. Otherwise the right half is pushed
+as in A and B. The room is judged at decide from registers alone: the entries
+held plus a hand-off decided in the cycle before, which is written one cycle
+later. An entry taken at the issue stage in the same cycle is not counted, so
+the test can refuse a hand-off for one cycle but never overfill the buffer.
+
+At its issue slot a free context takes the oldest hand-off entry ahead of the
+piece queue. The entry loads the context record as a new piece does, with a
+stack count of 0, and issues at the entry's depth. A context that is not free
+never takes an entry, so a context's own returned and popped sub-curves keep
+their order.
+
+Each hand-off opens a run, and a run ends where a piece ends in A and B: at an
+accept that finds the context's stack empty. The path tag's counter counts open
+runs instead of open pieces. It is raised by each piece that enters the queue
+and by each hand-off, and lowered by each run that ends. A hand-off and a run
+end both come from the decide stage and never fall in one cycle, so a counter
+can rise by two (a piece and a hand-off under one tag) or fall by one in a
+cycle. The counter is six bits wide. At most 24 runs in contexts, 2 in the
+buffer and 8 in the piece queue can be open at once, 34 in all.
+
+Every sub-curve carries a tail bit, which marks the sub-curves on the right
+edge of their piece. A new piece has it set, a left half clears it, and a right
+half keeps its parent's, whether it is pushed or handed off. The bit rides in
+the carried record, the return path, a spare bit of the stack entry and the
+hand-off entry. An emitted word carries the piece end flag when its sub-curve
+has the tail bit, so the flag is set on the piece's last word along the curve,
+as in A and B, whichever context emits it. A run that ends without the tail bit
+ends without a flag.
+
+The buffer is cleared by a core reset. STATUS bit 0 (idle) also needs the
+buffer empty. A hand-off is a split, so it counts as a test, and a replay never
+hands off.
+
+Runs seen at the output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run of a piece holds its words from the start of the piece, and a
+handed-off run the words of its handed-off sub-curve. Each leaves out the parts
+that it hands off in turn, and its words leave in order along the curve. The
+runs of a piece together carry each of the piece's words exactly once, and
+every word equals the B stepping's word in its quadratics, its tag and its
+piece end flag. The context field names the context that emitted it. The path
+end flag is set on the word that ends the last open run of a closed path, which
+can be a word without piece end. Which right halves are handed off depends on
+the buffer's occupancy, and so on the traffic and the credits. The interface
+document gives what the rasterizer must allow for (Stroker interface, Order and
+path completion).
+
+Options weighed
+~~~~~~~~~~~~~~~
+
+Two ways of spreading a piece's dependent tests were scheduled on the B
+workload by the reference model (``PYTHONPATH=model python3 -m
+stroker_model.stepping_c``, run m1), with 24 contexts and no output
+back-pressure. The schedule reproduces the B stepping's measured 0.620 with the
+stack alone. Cycles are the last decision's cycle less the first issue's, and
+empty issues are counted up to the last decision.
+
+==================================  ======  =========  =====  ==============
+Option                              Tests   Cycles     Ratio  Empty issues
+==================================  ======  =========  =====  ==============
+stack only (B stepping)             56,581  106,388    0.620  34,608
+hand-off buffer, 1 entry            56,581   70,679    0.934   4,003
+hand-off buffer, 2 entries          56,581   67,019    0.985     863
+hand-off buffer, 4 entries          56,581   66,415    0.994     347
+hand-off of near-parallel only, 2   56,581   66,930    0.986     787
+cut in curve analysis, 8 parts      56,231  102,469    0.640  31,599
+cut in curve analysis, 32 parts     55,031  102,296    0.628  32,650
+==================================  ======  =========  =====  ==============
+
+The cut in curve analysis splits a piece whose end normals are near-parallel
+into equal parts at its start, each part a piece at the matching depth. It
+leaves the loop and the output order of A and B unchanged, but it catches only
+50 of the workload's 72 straight needle sides: the other 22 have a sine of
+about 1/49 at the piece level, fail the tolerance at depth 0 and only then turn
+near-parallel, so they still run 511 tests in one context. Reproducing the
+loop's first split in curve analysis would need the loop's fit test there. To
+give the B stepping's words, curve analysis would also need the loop's
+midpoint normal, because the rule of the Fit loop test keeps N0 only for
+directions of up to 15 bits. Its estimate is about 5,000 cells: the sine and
+cosine of the piece's end normals (three 16-bit products), five levels of
+halving with a 1,140-bit stack of parts, and the midpoint normal.
+
+The hand-off buffer touches the loop at stage 0 (a fourth issue source),
+stages 15 to 22 (the half-width carried from stage 16 and the tolerance from
+stage 20 to decide), stage 22 (the room test beside the split) and stage 23
+(the buffer write), and the context table's tag counters. It adds about 690
+flops (two 266-bit entries with the tail bit, 112 carried bits, the tail bit in
+28 stage registers, and the buffer's state) and an estimated 1,500 cells. With two entries the
+all-cubic arc stream rises from 0.745 to 0.970 in the same schedule, because an
+arc's deep right halves no longer wait on its own context. Handing off only the
+splits of near-parallel sub-curves reaches the same ratio on the workload but
+leaves the arcs at 0.745. The C stepping takes the hand-off buffer with two
+entries for every split. One entry misses 0.95 on the schedule. A second gains
+0.051 for about 270 flops, while two more would gain only 0.009 for about 530.
+Handing off every split also lifts the arcs, at the same cost as handing off
+near-parallel splits alone.
+
+Decide reserve
+~~~~~~~~~~~~~~
+
+The room test adds one AND term, from registers, to the split select. The C
+stepping keeps at least 0.5 ns of setup slack at the decide stage and the
+control-point select at the slow corner, for ECOs of its own, and spare islands
+as the A stepping does.

@@ -350,3 +350,14 @@ row stands beside this table.
      - not finished (extra groups)
      - as r10
      - as r10
+   * - m1
+     - reference model, B rules
+     - C stepping options scheduled on the B workload: hand-off buffer of 2 entries 0.985, cut in curve analysis 0.640 at best
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
