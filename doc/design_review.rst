@@ -61,8 +61,12 @@ First review
      - Sticky flag in the ``clk`` domain, carried by the status snapshot and
        cleared by the control word. Status bit 7 and control bit 7 are
        reserved in the A stepping.
-     - B stepping bench run, with overflows at each ``clk`` phase of a ring
-       period. Not built yet.
+     - B stepping bench run ``flag`` passes on the B RTL (runs b2 and r10):
+       the overflowing path sets the flag, it holds until CONTROL bit 7
+       clears it, and snapshots and clears are placed at adjacent edges
+       around one overflow. Overflows at each ``clk`` phase of a ring period
+       and pairs 1 to 7 cycles apart are not run as such, so that part stays
+       open.
    * - DR-6
      - high
      - A cusp split at t = 1/2, or a retracted handle, leaves a zero-length
@@ -77,8 +81,10 @@ First review
        tangents (64, 0) and (64, 0.75).
      - The control point is built from the unit end normals, so its
        denominator is the sine, which ECO 1 compares against 1/64.
-     - Bench case ``nearpar`` in run ``shapes`` passes in the A stepping.
-       The B stepping is modelled, not built.
+     - Bench case ``nearpar`` in run ``shapes`` passes in the A stepping,
+       and ``b_nearpar`` in the B testbench's run ``shapes`` on the B RTL
+       (run r10). ECO 1 added 119 cells against the limit of 300 (r10).
+       Fixed.
    * - DR-8
      - high
      - About two dozen multipliers and 8,100 loop flop bits give 45,000 to
@@ -169,3 +175,78 @@ Second review
      - 32 tags, each with a count of outstanding pieces. A new path waits until
        its tag's previous path has written its last word.
      - Bench case ``tagwrap`` in run ``fifos`` passes. Fixed.
+
+C stepping review
+-----------------
+
+The C stepping's plan (Stroker specification, C stepping, with the interface
+document's order rules) was reviewed against the requirements alone, before
+its RTL, by working concrete cases through it: hand-over, the room test, tag
+hold and path end, stack use, replays, resets, the depth-overflow flag, the
+counters and what the rasterizer sees. The buffer's mechanism held in every
+case. The findings are in what the plan promised at the output and in the
+option figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - C-1
+     - medium
+     - A straight piece in context 2 hands its right half to context 3 at its
+       first split. Both runs end with piece end, at t = 1/2 and at t = 1, and
+       interleave from about cycle 248, so a rasterizer built for B sees two
+       pieces and cannot tell which flag ends the piece.
+     - A tail bit rides with every sub-curve (set on a new piece, cleared on
+       a left half, kept by a right half), and piece end is set on the word of
+       a tail sub-curve, so it marks the piece's last word along the curve as
+       in B. The interface document states the contract change for the
+       rasterizer.
+     - In the C RTL (``stepping_c/handoff_rtl.patch``). C testbench check
+       that every word equals B's word, piece end included, with credits
+       withheld at random: being written, not run yet.
+   * - C-2
+     - medium
+     - The order rows still said that a context's pieces leave in segment
+       order and that the path count moves with pieces. Context 3 emits
+       segment 10's word at cycle 25 and a handed-off half of segment 9 from
+       cycle 53, which a checker written from those rows fails.
+     - The loop schedule, order, tag count and path completion rows state
+       the C rule beside A and B's, with the +2 step of the tag count.
+     - Fixed in the documents. C testbench order checker written from the
+       revised rows: being written, not run yet.
+   * - C-3
+     - low
+     - The plan said a run holds its piece's words "onwards along the curve",
+       but a handed-off run ends at the end of its own sub-curve (a 64-word
+       run ending at t = 1/2), and it said all words are B's, which was not
+       true of piece end and context before C-1's fix.
+     - The run's extent and what equals B are restated (Stroker
+       specification, Runs seen at the output).
+     - Fixed in the specification. A directed case with a refused hand-off
+       at depth 0 and a hand-off at depth 1 is planned in the C testbench,
+       not run yet.
+   * - C-4
+     - low
+     - The plan called two entries the only option that reaches 0.95, while
+       its own table shows four entries (0.994) and near-parallel hand-off
+       (0.986) above it.
+     - The reason is stated: one entry misses 0.95, a second gains 0.051 for
+       about 270 flops, two more gain 0.009 for about 530.
+     - Fixed in the specification (run m1).
+   * - C-5
+     - low
+     - In the one-entry row, tests plus empty issues (60,584) exceed the
+       loaded slots of 70,679 cycles (60,583).
+     - The model's cycle figure is the last decision's cycle less the first
+       issue's, one less than the cycles in its window, and its empty count
+       now stops at the last decision; the specification states the window.
+       The figures are unchanged.
+     - Fixed in the model and the specification. A C testbench check that
+       TESTS plus EMPTY fit the slots of the CYCLES window: being written,
+       not run yet.

@@ -221,8 +221,16 @@ ports.
   depth limit and leaves as lines, so an exactly straight segment leaves as
   256 output words (511 tests) where the A stepping sent one. A rasterizer
   sized for the A stepping's word rate must allow for this on straight
-  outlines. On the gauge workload the words grow from 10,498 to the model's
-  B count, and the tests from 20,293 to 56,581.
+  outlines. On the gauge workload the words grow from 10,498 to 28,642 (the
+  reference model's count, ``stroker_model.stats workload --stepping B``), and
+  the tests from 20,293 to 56,581.
+- The gauge workload takes about 106,400 cycles of ``clk`` in the B stepping
+  (760 us at 140 MHz) against about 24,400 (174 us) in the A stepping. Both
+  are the test count over the tests a cycle that the testbench's workload run
+  measured on each stepping's RTL, 0.8325 for A and 0.5317 for B (Stroker
+  specification, Workload and Steppings). The bench's cycle counts themselves
+  were not read back for this note.
+  Size the rasterizer for B's word count and time, not for A's.
 - STATUS bit 7 reads the depth-overflow flag from the last snapshot.
 - CONTROL bit 7 written as 1 clears the flag through the control handshake,
   and reads 0.
