@@ -517,6 +517,56 @@ b-signoff: $(B_LAYOUT)/final.gds $(B_LAYOUT)/eco1_final.def b-synth
 	    eval $(MAKE) --no-print-directory $$check || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
 
+# C stepping: a respin with both ECOs in its RTL and the hand-off buffer, built from the floorplan up in a folder of
+# its own. Its sources are the B stepping's patched copies with the C patch applied on top, so make's A and B builds
+# stay as they are.
+C := $(BUILD)/c
+C_SOURCES := $(C)/src
+C_RTL_PATCH := stepping_c/handoff_rtl.patch
+C_TB_PATCH := stepping_c/handoff_tb.patch
+C_RTL := $(C_SOURCES)/rtl/fit_handoff.sv $(patsubst rtl/%,$(C_SOURCES)/rtl/%,$(RTL_FILES))
+C_LAYOUT := $(C)/layout
+C_SIGNOFF_CONFIG := signoff/stroker_c.toml
+C_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-c
+C_RESERVE_NS := 0.5
+C_MAKE = $(MAKE) --no-print-directory BUILD=$(C) RTL_FILES="$(C_RTL)"
+
+.PHONY: c-sources c-synth c-place c-gds c-signoff
+c-sources: $(C_SOURCES)/applied
+
+$(C_SOURCES)/applied: $(B)/eco2/applied $(C_RTL_PATCH) $(wildcard $(C_TB_PATCH))
+	@rm -rf $(C_SOURCES) && mkdir -p $(C_SOURCES) && cp -r $(B)/eco2/rtl $(B)/eco2/tb $(C_SOURCES)/
+	patch -p1 -s -d $(C_SOURCES) < $(C_RTL_PATCH)
+	$(if $(wildcard $(C_TB_PATCH)),patch -p1 -s -d $(C_SOURCES) < $(C_TB_PATCH))
+	@touch $@
+
+c-synth: c-sources
+	@$(C_MAKE) synth
+
+c-place: c-sources
+	@$(C_MAKE) place check-floorplan
+
+c-gds: c-sources
+	@$(C_MAKE) gds
+
+# Sign-off of the C stepping: the whole configuration on its own layout, then the project's own checks on its
+# databases, netlist and RTL, and its macros and grid against the A stepping's
+C_OWN_CHECKS := \
+    "check-frozen FROZEN_DEF=$(C_LAYOUT)/final.def" \
+    "$(C_MAKE) clock-report CLOCK_FROM=5_3_eco SIGNOFF_OUT=$(C_SIGNOFF_OUT)" \
+    "$(C_MAKE) reserve-report RESERVE_FLOOR_NS=$(C_RESERVE_NS) SIGNOFF_OUT=$(C_SIGNOFF_OUT)" \
+    "$(C_MAKE) utilization" \
+    "$(C_MAKE) check-floorplan" \
+    "$(C_MAKE) scan" \
+    "$(C_MAKE) reset-x"
+c-signoff: c-gds
+	@mkdir -p $(LOGS); status=0; \
+	signoff run $(C_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(C_SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff_c.log || status=1; \
+	for check in $(C_OWN_CHECKS); do \
+	    case "$$check" in check-frozen*) check="$(MAKE) --no-print-directory $$check";; esac; \
+	    eval $$check || { echo "make: $$check failed"; status=1; }; \
+	done; exit $$status
+
 # The kit's extra DRC rules on each stepping's GDS. The committed configuration keeps them off, as a release of this
 # size does, so make writes a copy with them on under build/ and runs the DRC check alone from it.
 EXTRA_DRC := $(BUILD)/drc_extra

@@ -361,3 +361,14 @@ row stands beside this table.
      - --
      - --
      - --
+   * - c1
+     - C stepping, hand-off buffer, not simulated
+     - ``make c-gds``: synthesis to GDS from the floorplan up; router figures only, sign-off not run
+     - +0.295 (router)
+     - --
+     - +0.060 (router)
+     - not run
+     - not read
+     - not run
+     - 91,248 synthesized
+     - --
