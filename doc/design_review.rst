@@ -207,9 +207,10 @@ option figures.
        a tail sub-curve, so it marks the piece's last word along the curve as
        in B. The interface document states the contract change for the
        rasterizer.
-     - In the C RTL (``stepping_c/handoff_rtl.patch``). C testbench check
-       that every word equals B's word, piece end included, with credits
-       withheld at random: being written, not run yet.
+     - In the C RTL (``stepping_c/handoff_rtl.patch``). The C testbench
+       checks that every word equals B's word, piece end included, in every
+       run, and the credit and handoff runs withhold credits at random. All
+       12 runs pass on the C RTL (run c2). Fixed.
    * - C-2
      - medium
      - The order rows still said that a context's pieces leave in segment
@@ -218,8 +219,9 @@ option figures.
        cycle 53, which a checker written from those rows fails.
      - The loop schedule, order, tag count and path completion rows state
        the C rule beside A and B's, with the +2 step of the tag count.
-     - Fixed in the documents. C testbench order checker written from the
-       revised rows: being written, not run yet.
+     - Fixed in the documents. The C testbench's handoff run requires a
+       context to send a handed-off part of an older piece after a newer one,
+       and passes (run c2).
    * - C-3
      - low
      - The plan said a run holds its piece's words "onwards along the curve",
@@ -228,9 +230,10 @@ option figures.
        true of piece end and context before C-1's fix.
      - The run's extent and what equals B are restated (Stroker
        specification, Runs seen at the output).
-     - Fixed in the specification. A directed case with a refused hand-off
-       at depth 0 and a hand-off at depth 1 is planned in the C testbench,
-       not run yet.
+     - Fixed in the specification. The handoff run requires a run that ends
+       without piece end and a piece end word ahead of the last word of its
+       piece, and passes (run c2). The refusal at depth 0 is not forced as
+       such.
    * - C-4
      - low
      - The plan called two entries the only option that reaches 0.95, while
@@ -247,6 +250,6 @@ option figures.
        issue's, one less than the cycles in its window, and its empty count
        now stops at the last decision; the specification states the window.
        The figures are unchanged.
-     - Fixed in the model and the specification. A C testbench check that
-       TESTS plus EMPTY fit the slots of the CYCLES window: being written,
-       not run yet.
+     - Fixed in the model and the specification. The workload and arcs runs
+       check that TESTS plus EMPTY fit the slots of the CYCLES window, and
+       pass (run c2).

@@ -372,3 +372,14 @@ row stands beside this table.
      - not run
      - 91,248 synthesized
      - --
+   * - c2
+     - C stepping, buffer write fixed
+     - C testbench: 12 runs fail on the c1 RTL, all 12 pass after the fix; workload 0.8400 tests a cycle (ratio 0.980), arcs 0.955
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
