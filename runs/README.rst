@@ -383,3 +383,14 @@ row stands beside this table.
      - --
      - --
      - --
+   * - c3
+     - C stepping as c2
+     - ``make c-gds``: synthesis to GDS of the fixed RTL; router figures only, sign-off not run
+     - +0.294 (router)
+     - --
+     - +0.058 (router)
+     - not run
+     - not read
+     - not run
+     - 91,350 synthesized
+     - --
