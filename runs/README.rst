@@ -385,11 +385,11 @@ row stands beside this table.
      - --
    * - c3
      - C stepping as c2
-     - ``make c-gds``: synthesis to GDS of the fixed RTL; router figures only, sign-off not run
-     - +0.294 (router)
-     - --
-     - +0.058 (router)
-     - not run
+     - ``make c-gds``: synthesis to GDS of the fixed RTL; sign-off slack and electrical pass, other checks not run
+     - +0.162 (sign-off)
+     - 0
+     - +0.057 (sign-off, both modes)
+     - as func
      - not read
      - not run
      - 91,350 synthesized

@@ -1,4 +1,4 @@
-c3: layout of the fixed C RTL
+c3: layout of the fixed C RTL and its sign-off timing
 =============================
 
 ``make c-gds`` laid out the C RTL of run c2, with the hand-off buffer's write
@@ -18,6 +18,18 @@ antenna violations             0                0
 The figures are the router's own, after the timing ECO stage. The fix removed
 one register and its gate, and moved the count by the synthesis's own spread.
 
-Not run: the sign-off command and the project's own checks on this layout, so
-its timing at the sign-off extraction, the decide reserve, the clock skew,
-DRC, LVS and IR drop are unknown.
+The sign-off command then judged timing and electrical rules alone on this
+layout, in both modes at every corner with its own extraction:
+
+.. code-block:: text
+
+    signoff run signoff/stroker_c.toml --only slack,electrical -j 6 --out build/signoff/stroker-c.slack
+    PASS  electrical   19 of 19 items passed, 450 s
+    PASS  slack        39 of 39 items passed, 452 s
+    figures: period_ns=7.14 setup_slack_ns=0.16211 hold_slack_ns=0.056808
+
+The setup slack at sign-off is +0.162 ns (A at r10: +0.134 ns) and the hold
+slack +0.057 ns (A: +0.063 ns). Not run: every other check of the command and
+the project's own checks, so the decide reserve, the clock skew and insertion,
+DRC, LVS, IR drop and the bench, coverage and mutants under the command are
+unknown for C.
