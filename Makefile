@@ -247,14 +247,15 @@ scan: $(SCAN_NETLIST) scripts/scan_chains.py tb/scan_shift_tb.sv
 reset-x: $(RTL_FILES) tb/reset_x_tb.sv
 	$(call timed,reset_x,$(RESET_X_SIM_RUN))
 
-# Sign-off of both steppings, A and then B, each by the sign-off command and the project's own checks of what the
-# command does not measure. Every check runs, whatever the ones before it gave. SIGNOFF_FLAGS=--release gives a
-# release run. A whole run takes up to 31 GB at six cores, so runs go one at a time.
+# Sign-off of the three steppings, A, B and C in turn, each by the sign-off command and the project's own checks of
+# what the command does not measure. Every check runs, whatever the ones before it gave. SIGNOFF_FLAGS=--release
+# gives a release run. A whole run takes up to 31 GB at six cores, so runs go one at a time.
 SIGNOFF_JOBS ?= 6
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory a-signoff || status=1; \
 	$(MAKE) --no-print-directory b-signoff || status=1; \
+	$(MAKE) --no-print-directory c-signoff || status=1; \
 	exit $$status
 
 a-signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
@@ -264,12 +265,14 @@ a-signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
 	    $(MAKE) --no-print-directory $$check CLOCK_FROM=5_3_eco || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
 
-# Hand-off views of both steppings, each from its layout folder, the database that its final views came from, and
-# the sign-off run that judged it
+# Hand-off views of the three steppings, each from its layout folder, the database that its final views came from,
+# and the sign-off run that judged it
 handoff:
 	@$(MAKE) --no-print-directory handoff-views STEPPING=A
 	@$(MAKE) --no-print-directory handoff-views STEPPING=B STEPPING_LAYOUT=$(B_LAYOUT) \
 	    STEPPING_DB=$(B_LAYOUT)/6_4_eco2_timing.odb STEPPING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)-b
+	@$(MAKE) --no-print-directory handoff-views STEPPING=C STEPPING_LAYOUT=$(BUILD)/c/layout \
+	    STEPPING_DB=$(BUILD)/c/layout/$(FINAL_FROM).odb STEPPING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)-c
 
 STEPPING ?= A
 STEPPING_LAYOUT ?= $(LAYOUT)
@@ -571,7 +574,8 @@ c-signoff: c-gds
 # size does, so make writes a copy with them on under build/ and runs the DRC check alone from it.
 EXTRA_DRC := $(BUILD)/drc_extra
 # The extra rules of one stepping ran past 180 minutes at two cores with the other stepping beside it (run d2), so the
-# copy also raises the command's patience, which multiplies its time-outs.
+# copy also raises the command's patience, which multiplies its time-outs. One run took 9,540 s alone at four cores
+# (run d1), and each patience step adds 60 minutes, so 6 allows 21,600 s, 2.3 times d1, for three runs side by side.
 EXTRA_DRC_JOBS ?= 4
 EXTRA_DRC_PATIENCE ?= 6
 define extra_drc_config
@@ -580,8 +584,8 @@ define extra_drc_config
 @grep -qx 'extra_rules = true' $(2) || { echo "make: $(1) has no extra_rules line to turn on"; exit 1; }
 endef
 
-.PHONY: drc-extra drc-extra-a drc-extra-b
-drc-extra: drc-extra-a drc-extra-b
+.PHONY: drc-extra drc-extra-a drc-extra-b drc-extra-c
+drc-extra: drc-extra-a drc-extra-b drc-extra-c
 
 drc-extra-a: $(LAYOUT)/final.gds
 	$(call extra_drc_config,$(SIGNOFF_CONFIG),$(EXTRA_DRC)/$(DESIGN).toml)
@@ -592,6 +596,11 @@ drc-extra-b: $(B_LAYOUT)/final.gds
 	$(call extra_drc_config,$(B_SIGNOFF_CONFIG),$(EXTRA_DRC)/$(DESIGN)_b.toml)
 	$(call timed,drc_extra_b,signoff run $(EXTRA_DRC)/$(DESIGN)_b.toml --only drc -j $(EXTRA_DRC_JOBS) \
 	    --out $(BUILD)/signoff/$(DESIGN)-b.drc_extra)
+
+drc-extra-c: c-gds
+	$(call extra_drc_config,$(C_SIGNOFF_CONFIG),$(EXTRA_DRC)/$(DESIGN)_c.toml)
+	$(call timed,drc_extra_c,signoff run $(EXTRA_DRC)/$(DESIGN)_c.toml --only drc -j $(EXTRA_DRC_JOBS) \
+	    --out $(BUILD)/signoff/$(DESIGN)-c.drc_extra)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff $(BUILD)/handoff
