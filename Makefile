@@ -553,15 +553,16 @@ c-gds: c-sources
 	@$(C_MAKE) gds
 
 # Sign-off of the C stepping: the whole configuration on its own layout, then the project's own checks on its
-# databases, netlist and RTL, and its macros and grid against the A stepping's
+# databases, netlist and RTL, and its macros and grid against the A stepping's. Each check stands in single quotes,
+# because C_MAKE holds the RTL list in double quotes.
 C_OWN_CHECKS := \
-    "check-frozen FROZEN_DEF=$(C_LAYOUT)/final.def" \
-    "$(C_MAKE) clock-report CLOCK_FROM=5_3_eco SIGNOFF_OUT=$(C_SIGNOFF_OUT)" \
-    "$(C_MAKE) reserve-report RESERVE_FLOOR_NS=$(C_RESERVE_NS) SIGNOFF_OUT=$(C_SIGNOFF_OUT)" \
-    "$(C_MAKE) utilization" \
-    "$(C_MAKE) check-floorplan" \
-    "$(C_MAKE) scan" \
-    "$(C_MAKE) reset-x"
+    'check-frozen FROZEN_DEF=$(C_LAYOUT)/final.def' \
+    '$(C_MAKE) clock-report CLOCK_FROM=5_3_eco SIGNOFF_OUT=$(C_SIGNOFF_OUT)' \
+    '$(C_MAKE) reserve-report RESERVE_FLOOR_NS=$(C_RESERVE_NS) SIGNOFF_OUT=$(C_SIGNOFF_OUT)' \
+    '$(C_MAKE) utilization' \
+    '$(C_MAKE) check-floorplan' \
+    '$(C_MAKE) scan' \
+    '$(C_MAKE) reset-x'
 c-signoff: c-gds
 	@mkdir -p $(LOGS); status=0; \
 	signoff run $(C_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(C_SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff_c.log || status=1; \
