@@ -27,7 +27,8 @@ First review
        output word is rounded and saturated.
      - Model tests against exact arithmetic on arcs of radius 60, 150 and
        400 px and on needles at 1/8 and 1/16 px pass (worst 0.036 px at
-       1/16, none at the depth limit); bench run ``shapes`` passes.
+       1/16, none at the depth limit). Bench run ``shapes`` passes on the A
+       and B RTL (run r10) and on the C RTL (run c4).
    * - DR-2
      - high
      - Curve analysis at 40 cycles a cubic starves the loop (0.375 tests a
@@ -35,10 +36,12 @@ First review
      - Only the square root and the quotients share one multiplier pair. The
        analysis is pipelined across curves within 16 cycles a cubic and 8 a
        quadratic, with an eight-entry piece queue.
-     - Bench run ``workload``: 0.8325 tests a cycle at 24 contexts, 0.971 of
-       capacity, passes the goal. Run ``arcs``: 0.637 (0.743 of capacity),
-       which the model's schedule estimate reproduces exactly; 758 of its
-       2,169 empty issue cycles are in the tail. Open: the rest.
+     - Bench run ``workload``: 0.8325 tests a cycle at 24 contexts in A,
+       0.971 of capacity, passes the goal (run r10). B reaches 0.620 of
+       capacity and misses it, for the cause in the specification (run r10,
+       open in B). C reaches 0.8400 tests a cycle, 0.980 of capacity, and
+       passes (run c4). Run ``arcs``: 0.743 of capacity in A and B, 0.955 in
+       C (run c4). Fixed in A and C.
    * - DR-3
      - high
      - A pass that turns into a replay has no issue source, so its quads are
@@ -46,14 +49,16 @@ First review
      - The return path carries the whole sub-curve with its normals and depth
        on a replay.
      - Bench run ``credit`` withholds credits for 2,000 cycles in
-       mid-workload; passes.
+       mid-workload, and in C also at random. Passes on the A and B RTL
+       (run r10) and the C RTL (run c4). Fixed.
    * - DR-4
      - high
      - A core reset alone with words uncredited either overruns the rasterizer
        or deadlocks.
      - ``out_link_up``, a credit counter that starts at zero, and credits
        returned only after the link rises (see also R2-1).
-     - Bench run ``core_reset``; passes.
+     - Bench run ``core_reset`` passes on the A and B RTL (run r10) and the
+       C RTL (run c4). Fixed.
    * - DR-5
      - high
      - B stepping: a one-cycle overflow pulse into a two-flop synchronizer on
@@ -61,11 +66,14 @@ First review
      - Sticky flag in the ``clk`` domain, carried by the status snapshot and
        cleared by the control word. Status bit 7 and control bit 7 are
        reserved in the A stepping.
-     - B stepping bench run ``flag`` passes on the B RTL (runs b2 and r10):
-       the overflowing path sets the flag, it holds until CONTROL bit 7
-       clears it, and snapshots and clears are placed at adjacent edges
-       around one overflow. Overflows at each ``clk`` phase of a ring period
-       and pairs 1 to 7 cycles apart are not run as such, so that part stays
+     - Bench run ``flag`` passes on the B RTL (runs b2 and r10): the
+       overflowing path sets the flag, it holds until CONTROL bit 7 clears
+       it, and snapshots and clears are placed at adjacent edges around one
+       overflow. On the C RTL the same run also places one overflow at each
+       of the 7 ``clk`` edges of a ring period, read back from the edge at
+       which its word leaves, and runs two overflows 14 and 15 edges apart.
+       The flag reads 1 and then 0 after each clear (run c5). Pairs 1 to 7
+       edges apart could not be made through the ports, so that part stays
        open.
    * - DR-6
      - high
@@ -74,7 +82,8 @@ First review
      - Below 1/16 px the next control-point difference gives the direction.
        Each piece's normal follows its own direction, so the normals flip
        across a cusp.
-     - Model tests and bench case ``cusp`` in run ``shapes``; pass.
+     - Model tests, and bench case ``cusp`` in run ``shapes`` on the A and B
+       RTL (run r10) and the C RTL (run c4); pass. Fixed.
    * - DR-7
      - high
      - ECO 1 on the raw cross product of the end tangents accepts the
@@ -82,8 +91,8 @@ First review
      - The control point is built from the unit end normals, so its
        denominator is the sine, which ECO 1 compares against 1/64.
      - Bench case ``nearpar`` in run ``shapes`` passes in the A stepping,
-       and ``b_nearpar`` in the B testbench's run ``shapes`` on the B RTL
-       (run r10). ECO 1 added 119 cells against the limit of 300 (r10).
+       and ``b_nearpar`` in run ``shapes`` on the B RTL (run r10) and the C
+       RTL (run c4). ECO 1 added 119 cells against the limit of 300 (r10).
        Fixed.
    * - DR-8
      - high
@@ -93,22 +102,27 @@ First review
        planned size corrected in the specification if still off.
      - First synthesis 102,734 cells at 28 contexts; reduced to 89,423
        (run s3) with results unchanged. The specification's size section
-       corrects the planned size.
+       corrects the planned size. A synthesizes to 89,591 cells and B to
+       89,914 (run r10), and C to 91,350 on A's die, at a starting
+       utilization of 46.77% (run c4). Fixed.
    * - DR-9
      - medium
      - A straight tick divides by a zero sine and takes 63 tests.
      - The control point is the chord midpoint where the sine is small (see
        also R2-2).
-     - Model tests and bench case ``ticks``: one test and one quad each;
-       pass. Collinear cubics with unevenly spaced control points take 7 to
-       31 tests, because the midpoint test is parametric; listed, not
-       changed.
+     - Model tests and bench case ``ticks``: one test and one quad each in
+       A; pass (run r10). Collinear cubics with unevenly spaced control
+       points take 7 to 31 tests, because the midpoint test is parametric;
+       listed, not changed. In B and C, ECO 1 splits a straight tick to the
+       depth limit (511 tests, 256 lines) as the requirements state it, and
+       case ``b_ticks`` passes with those counts (runs r10 and c4).
    * - DR-10
      - medium
      - The locked cell ceiling of 62,000 admits a synthesis of 93,000 cells.
      - Not changed. The ceiling guards against a runaway netlist, and the size
        is tracked by the placed count and ``CONTEXTS``.
-     - Size check of every full sign-off run.
+     - Size check of every full sign-off run: 86,978 logic cells in A and
+       87,563 in B (run r10), 88,816 in C (run c4).
 
 Second review
 -------------
@@ -131,7 +145,7 @@ Second review
        each entry that is free when the link rises, then one for each entry it
        frees.
      - Bench run ``core_reset`` with a rasterizer holding unread words;
-       passes. Fixed.
+       passes on the A and B RTL (run r10) and the C RTL (run c4). Fixed.
    * - R2-2
      - high
      - A nearly straight quadratic with a sine of 1/16384 puts the control
@@ -140,7 +154,8 @@ Second review
      - The chord-midpoint rule applies wherever the sine is below 1/16, where
        endpoint rounding could move the midpoint by more than a quarter of the
        tolerance. The tolerance test stays.
-     - Model test and bench case ``nearstraight`` pass. Fixed.
+     - Model test and bench case ``nearstraight`` pass, on the A and B RTL
+       (run r10) and the C RTL (run c4). Fixed.
    * - R2-3
      - high
      - An asynchronous reset assertion changes flops that feed logic which
@@ -150,7 +165,7 @@ Second review
        synchronously, and the port controls change only at clock edges.
      - Bench run ``resets`` asserts each reset at random points in a cycle
        and checks that the ports change only at their clock's edges;
-       passes. Fixed.
+       passes on the A and B RTL (run r10) and the C RTL (run c4). Fixed.
    * - R2-4
      - medium
      - With both ECOs, every straight segment longer than about 64 px sets the
@@ -165,16 +180,17 @@ Second review
        collinear segments at 0 to 90 degrees, 1 to 400 px and half-widths of
        1 to 6 px sets no flag in 458,777 cases. The cases sweep and straight
        hold the worst of them, and depth and mixed a genuine overflow. The
-       ECO 1 patch carries the rule, and the B testbench's flag run passes on
-       the B RTL (run b2): the straight cases leave the flag clear and the
-       overflowing paths set it. Fixed.
+       ECO 1 patch carries the rule, and the flag run passes on the B RTL
+       (runs b2 and r10) and the C RTL (run c4): the straight cases leave
+       the flag clear and the overflowing paths set it. Fixed.
    * - R2-5
      - high
      - With 512 tags, a path can still be emitting when its tag is given to a
        new path, and the rasterizer merges the two.
      - 32 tags, each with a count of outstanding pieces. A new path waits until
        its tag's previous path has written its last word.
-     - Bench case ``tagwrap`` in run ``fifos`` passes. Fixed.
+     - Bench case ``tagwrap`` in run ``fifos`` passes on the A and B RTL
+       (run r10) and the C RTL (run c4). Fixed.
 
 C stepping review
 -----------------
@@ -210,7 +226,8 @@ option figures.
      - In the C RTL (``stepping_c/handoff_rtl.patch``). The C testbench
        checks that every word equals B's word, piece end included, in every
        run, and the credit and handoff runs withhold credits at random. All
-       12 runs pass on the C RTL (run c2). Fixed.
+       12 runs pass on the C RTL (run c2), and on the C stepping's
+       synthesized and final netlists in gate simulation (run c4). Fixed.
    * - C-2
      - medium
      - The order rows still said that a context's pieces leave in segment
@@ -221,7 +238,7 @@ option figures.
        the C rule beside A and B's, with the +2 step of the tag count.
      - Fixed in the documents. The C testbench's handoff run requires a
        context to send a handed-off part of an older piece after a newer one,
-       and passes (run c2).
+       and passes (runs c2 and c4).
    * - C-3
      - low
      - The plan said a run holds its piece's words "onwards along the curve",
@@ -232,8 +249,11 @@ option figures.
        specification, Runs seen at the output).
      - Fixed in the specification. The handoff run requires a run that ends
        without piece end and a piece end word ahead of the last word of its
-       piece, and passes (run c2). The refusal at depth 0 is not forced as
-       such.
+       piece, and passes (runs c2 and c4). It now also forces the room test
+       to refuse a tick's first split, once through each of its two terms,
+       and requires the right half's first word to come from the tick's own
+       context. It passes on the C RTL and fails on copies with the room
+       test always true or without its cycle-before term (run c5). Fixed.
    * - C-4
      - low
      - The plan called two entries the only option that reaches 0.95, while
@@ -252,4 +272,4 @@ option figures.
        The figures are unchanged.
      - Fixed in the model and the specification. The workload and arcs runs
        check that TESTS plus EMPTY fit the slots of the CYCLES window, and
-       pass (run c2).
+       pass (runs c2 and c4).

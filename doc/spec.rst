@@ -624,3 +624,31 @@ The room test adds one AND term, from registers, to the split select. The C
 stepping keeps at least 0.5 ns of setup slack at the decide stage and the
 control-point select at the slow corner, for ECOs of its own, and spare islands
 as the A stepping does.
+
+Size and results
+~~~~~~~~~~~~~~~~
+
+The C stepping is synthesized from its own RTL and laid out from the floorplan
+up on the A stepping's die, with A's macros, pins, grid and clock structure
+(run c3). Its sign-off run (run c4) gave these figures.
+
+=====================================  ==============  ===============
+Figure                                 A (run r10)     C (run c4)
+=====================================  ==============  ===============
+cells after synthesis                  89,591          91,350
+logic cells (sign-off count)           86,978          88,816
+starting utilization                   46.0%           46.77%
+decide and control-point slack, slow   2.516 ns        3.072 ns
+clock insertion, skew, slow            2.521, 0.525    2.599, 0.587 ns
+throughput ratio, workload             0.971           0.980
+power at the workload, typical         210.5 mW        207.2 mW
+=====================================  ==============  ===============
+
+Against the B stepping's synthesis the buffer adds 1,436 cells, close to the
+1,500 estimated above. Most of them are in ``fit_loop``, which grows from
+53,788 to 55,743 cells and from 9,834 to 10,553 flops over the count of the
+RTL freeze. The worst decide-stage register is the hand-off decision
+(``decide_handoff``), with 3.072 ns of setup slack against the 0.5 ns kept for
+the C stepping's own ECOs. The C stepping's die and floorplan are the A
+stepping's, so its starting utilization rises to 46.77%, inside the
+floorplan check's limits of 44% to 48%.

@@ -394,3 +394,47 @@ row stands beside this table.
      - not run
      - 91,350 synthesized
      - --
+   * - d3
+     - released A and B, C of c3, commit ec6a481
+     - ``make drc-extra-a``, ``-b`` and ``-c``: the kit's extra DRC rules at four cores and patience 6
+     - --
+     - --
+     - --
+     - --
+     - --
+     - see d3
+     - as r10, c3
+     - as r10, c3
+   * - c4
+     - C stepping as c2, layout of c3
+     - ``make c-signoff`` with ``--release``: 29 checks pass, ``record`` fails for want of a row, every own check passes
+     - +0.162 (sign-off)
+     - 0
+     - +0.057 (fast)
+     - +0.057 (fast)
+     - 0 violations
+     - 0 (router, DRC, LVS)
+     - 122,053 placed
+     - 2.197
+   * - c5
+     - C testbench with the overflow sweep and the refusal trials
+     - C bench alone: 12 runs pass in 32.5 s, phases 0 to 6 reached, pairs 14 and 15 edges apart, refusal forced twice
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - w1
+     - A, B and C sources, commit ec6a481
+     - workload runs of the three testbenches read back: 24,376, 106,420 and 67,358 cycles
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
