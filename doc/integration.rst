@@ -18,23 +18,23 @@ the same pins. Each bus takes one position a bit, from its lowest bit up, on a
 fixed pitch. Horizontal edges carry pins on Metal2, vertical edges on Metal3.
 Positions are in um from the die's south-west corner, along the edge.
 
-=========  ==================================  =========  ======================
-Edge       Pins                                Layer      Positions (um)
-=========  ==================================  =========  ======================
-west       ``seg_data[159:0]``, in five        Metal3     874.86 to 1,590.54,
-           groups of 32 beside the intake                 0.84 pitch in a group
+=========  ====================================  =========  ======================
+Edge       Pins                                  Layer      Positions (um)
+=========  ====================================  =========  ======================
+west       ``seg_data[159:0]``, in five          Metal3     874.86 to 1,590.54,
+           groups of 32 beside the intake                   0.84 pitch in a group
            macros' pin channels
-west       ``seg_valid``, ``seg_ready``        Metal3     1,628.34, 1,629.18
-east       ``out_data[207:0]``, in groups of   Metal3     973.98 to 2,068.92
+west       ``seg_valid``, ``seg_ready``          Metal3     1,628.34, 1,629.18
+east       ``out_data[207:0]``, in groups of     Metal3     973.98 to 2,068.92
            64, 64, 64 and 16 beside the
            output macros' pin channels
-east       ``out_valid``, ``out_link_up``,     Metal3     2,099.58 to 2,101.26
+east       ``out_valid``, ``out_link_up``,       Metal3     2,099.58 to 2,101.26
            ``out_credit``
-south      ring pins                           Metal2     951.84 to 1,006.56
-south      ``scan_mode``, ``scan_en``,         Metal2     1,697.76 to 1,722.24,
-           ``scan_in[7:0]``, ``scan_out[7:0]``            1.44 pitch
-north      ``rst_n``, ``clk``                  Metal2     1,543.20, 1,544.16
-=========  ==================================  =========  ======================
+south      ring pins                             Metal2     951.84 to 1,006.56
+south      ``scan_mode``, ``scan_en``,           Metal2     1,697.76 to 1,722.24,
+           ``scan_in[7:0]``, ``scan_out[7:0]``              1.44 pitch
+north      ``rst_n``, ``clk``                    Metal2     1,543.20, 1,544.16
+=========  ====================================  =========  ======================
 
 The intake pins span the height of the intake macro column and the output pins
 that of the output macro column, so the front end should abut the west edge
@@ -97,12 +97,11 @@ Hand-off views
 --------------
 
 Each stepping is handed to the top level as a set of views of its routed
-layout. ``make handoff`` writes them for the A stepping into
-``build/handoff/A`` and for the B stepping into ``build/handoff/B``. The
-parasitics are taken from the sign-off run of each stepping
-(``build/signoff/stroker`` and ``build/signoff/stroker-b``), and only from a
-run whose inputs list the stepping's final DEF, so you must run the sign-off on
-a layout before its views can be made.
+layout. ``make handoff`` writes them for the A, B and C steppings into
+``build/handoff/A``, ``B`` and ``C``. The parasitics are taken from the
+sign-off run of each stepping (``build/signoff/stroker``, ``stroker-b`` and
+``stroker-c``), and only from a run whose inputs list the stepping's final DEF,
+so you must run the sign-off on a layout before its views can be made.
 
 ==============================  ===============================================
 File                            Contents
@@ -127,7 +126,8 @@ same derates and an output load of 0.05 pF. Every input's setup and hold
 requirement and every output's latest and earliest delay must then agree to
 5 ps. On the A stepping of run r10, 782 arcs were compared at each corner. The
 checks agreed to 0.1 ps and the output delays to 2.9 ps, which comes from the model's
-interpolation between its load points.
+interpolation between its load points. On the C stepping's layout of run c3,
+with the parasitics of run c4, the same 782 arcs agreed to 0.1 ps and 3.1 ps.
 
 Using the views
 ---------------
@@ -224,16 +224,71 @@ ports.
   outlines. On the gauge workload the words grow from 10,498 to 28,642 (the
   reference model's count, ``stroker_model.stats workload --stepping B``), and
   the tests from 20,293 to 56,581.
-- The gauge workload takes about 106,400 cycles of ``clk`` in the B stepping
-  (760 us at 140 MHz) against about 24,400 (174 us) in the A stepping. Both
-  are the test count over the tests a cycle that the testbench's workload run
-  measured on each stepping's RTL, 0.8325 for A and 0.5317 for B (Stroker
-  specification, Workload and Steppings). The bench's cycle counts themselves
-  were not read back for this note.
-  Size the rasterizer for B's word count and time, not for A's.
+- The gauge workload takes 106,420 cycles of ``clk`` in the B stepping
+  against 24,376 in the A stepping, and its words leave over 760.2 us against
+  174.4 us at 140 MHz (Workload figures, below). Size the rasterizer for B's
+  word count and time, not for A's.
 - STATUS bit 7 reads the depth-overflow flag from the last snapshot.
 - CONTROL bit 7 written as 1 clears the flag through the control handshake,
   and reads 0.
 
 The interface document (Stroker interface, Registers) gives the flag's
 behaviour at resets and where a set and a clear meet.
+
+C stepping at the ports
+-----------------------
+
+The C stepping has the B stepping's function, pins, clocks, timing budgets,
+registers and power feed, on the A stepping's die with the same macros, pin
+positions and grid. It differs from B at the output port in one way. A
+sub-curve's right half can be handed to another context, so a piece can arrive
+as several runs, from different contexts and interleaved with other words
+(Stroker interface, Order and path completion). Each word still equals the B
+stepping's word, and piece end still marks the piece's last word along the
+curve, but it is not always the piece's last word to arrive. Path end is
+carried by the word that ends the last open run of the path, and every word of
+the path arrives before it. A rasterizer for the C stepping must therefore take
+each word on its own as an edge of its path, and must not join words by their
+order of arrival or by their context. A rasterizer built this way also serves
+the A and B steppings.
+
+The C stepping sends B's words at A's rate. The gauge workload's 28,642 words
+leave over 481.3 us, against 760.2 us in the B stepping (Workload figures,
+below), so the rasterizer must take about 1.6 times B's word rate on straight
+outlines.
+
+Its clock tree was built by the A stepping's scripts on its own netlist. The
+insertion, measured by ``make handoff`` in the same way as above, is later
+than A's by up to 78 ps at the slow corner.
+
+=================  ============  ================  ==============
+Corner             ``clk`` mean  ``clk`` earliest  ``clk`` latest
+=================  ============  ================  ==============
+slow_1p08V_125C    2.255 ns      1.768 ns          2.541 ns
+typ_1p20V_25C      1.466 ns      1.146 ns          1.628 ns
+fast_1p32V_m40C    1.012 ns      0.797 ns          1.135 ns
+=================  ============  ================  ==============
+
+``ring_clk`` has a mean insertion of 0.750, 0.482 and 0.329 ns at the slow,
+typical and fast corners. Balance the top's tree to the C stepping's own
+figures when it replaces A or B, since the port budgets count from the mean.
+
+Workload figures
+----------------
+
+These figures were read from the workload run of each stepping's testbench
+(run w1), with a rasterizer that frees one word every cycle, and the power from
+each stepping's sign-off run on that run's activity at the typical corner
+(runs r10 and c4). The time runs from the first intake word to the arrival of
+the last output word, at 140 MHz.
+
+=================================  ============  ============  ============
+Figure                             A             B             C
+=================================  ============  ============  ============
+output words                       10,498        28,642        28,642
+tests                              20,293        56,581        56,581
+cycles, first issue to decision    24,376        106,420       67,358
+time, first intake to last word    174.4 us      760.2 us      481.3 us
+tests a cycle                      0.8325        0.5317        0.8400
+power, typical corner              210.5 mW      147.9 mW      207.2 mW
+=================================  ============  ============  ============

@@ -30,10 +30,11 @@ tests                               20,293        56,581        56,581
 CYCLES (first issue to decision)    24,376        106,420       67,358
 traffic window                      174.4 us      760.2 us      481.3 us
 traffic window in ``clk`` cycles    24,425        106,468       67,408
-earlier figure (derived)            about 24,400  about 106,400 --
+earlier figure (derived)            24,400        106,400       --
 ==================================  ============  ============  ============
 
-The derived figures were within 0.1% of the measured ones. The B bench's 11
+The derived figures, given as about 24,400 and 106,400 cycles, were within
+0.1% of the measured ones. The B bench's 11
 runs took 44 s together while three extra DRC runs and the C sign-off shared
 the machine, and the command noted that as over 40 s. The C bench's runs took 30.7 s in the command's build, run
 one after another on a loaded machine (resets 6.8 s, shapes 4.6 s, fifos 4.5 s,
