@@ -46,5 +46,11 @@ Still open: pairs of overflows 1 to 7 edges apart. The copy of a path reaches
 curve analysis at least 8 cycles after the first and meets busier contexts, so
 a sweep of its delay from 0 to 360 cycles gave no pair closer than 14 edges,
 and the bench cannot name a second, different overflowing word through the
-ports. Gate simulation, coverage and mutants have not yet been run with this
-bench, and will be at C's next whole sign-off.
+ports.
+
+Coverage and mutants were then run with this bench
+(``signoff run signoff/stroker_c.toml --only coverage,mutants`` with its own
+``--out``): lines 99.86%, branches 99.64%, all mutants 30 of 30 caught and
+control mutants 19 of 20, the same as in run c4, with the same survivor (the
+returned-valid register of ``fit_return`` is never reset). Gate simulation has
+not been run with this bench, and will be at C's next whole sign-off.
