@@ -427,6 +427,17 @@ row stands beside this table.
      - --
      - --
      - --
+   * - c6
+     - C stepping as c5, layout of c3
+     - figures of the C stepping written to ``runs/signoff.csv`` by a run with ``--record``; 11 checks pass
+     - +0.162 (sign-off)
+     - 0
+     - +0.057 (fast)
+     - --
+     - 0 violations
+     - --
+     - 91,350 synthesized
+     - 2.197
    * - w1
      - A, B and C sources, commit ec6a481
      - workload runs of the three testbenches read back: 24,376, 106,420 and 67,358 cycles

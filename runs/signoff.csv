@@ -41,3 +41,25 @@ stroker-b,synth_cells,89914
 stroker-b,throughput_ratio,0.620317
 stroker-b,timed_endpoints,75191
 stroker-b,wire_length_um,8.34255e+06
+stroker-c,bench_arcs_tests_per_cycle,0.8184
+stroker-c,bench_contexts,24
+stroker-c,bench_cycles,68586
+stroker-c,bench_empty_issue_cycles,1153
+stroker-c,bench_multi_run_pieces,590
+stroker-c,bench_tests_per_cycle,0.84
+stroker-c,bench_traffic_end_ns,482503
+stroker-c,bench_traffic_start_ns,1212.7
+stroker-c,cell_area_um2,2.19748e+06
+stroker-c,core_area_um2,7.18891e+06
+stroker-c,die_area_um2,7.35453e+06
+stroker-c,excepted_endpoints,2446
+stroker-c,exceptions,14
+stroker-c,hold_slack_ns,0.056808
+stroker-c,max_delays_ns,7.14
+stroker-c,period_ns,7.14
+stroker-c,power_mw,207.225
+stroker-c,setup_slack_ns,0.162106
+stroker-c,synth_cells,91350
+stroker-c,throughput_ratio,0.98
+stroker-c,timed_endpoints,77955
+stroker-c,wire_length_um,8.64478e+06
