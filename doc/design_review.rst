@@ -227,7 +227,8 @@ option figures.
        checks that every word equals B's word, piece end included, in every
        run, and the credit and handoff runs withhold credits at random. All
        12 runs pass on the C RTL (run c2), and on the C stepping's
-       synthesized and final netlists in gate simulation (run c4). Fixed.
+       synthesized and final netlists in gate simulation (run c4, and run
+       r11 with the testbench of run c5). Fixed.
    * - C-2
      - medium
      - The order rows still said that a context's pieces leave in segment
@@ -252,8 +253,10 @@ option figures.
        piece, and passes (runs c2 and c4). It now also forces the room test
        to refuse a tick's first split, once through each of its two terms,
        and requires the right half's first word to come from the tick's own
-       context. It passes on the C RTL and fails on copies with the room
-       test always true or without its cycle-before term (run c5). Fixed.
+       context. It passes on the C RTL (run c5) and on its synthesized and
+       final netlists in gate simulation (run r11), and fails on copies with
+       the room test always true or without its cycle-before term (run c5).
+       Fixed.
    * - C-4
      - low
      - The plan called two entries the only option that reaches 0.95, while

@@ -630,7 +630,8 @@ Size and results
 
 The C stepping is synthesized from its own RTL and laid out from the floorplan
 up on the A stepping's die, with A's macros, pins, grid and clock structure
-(run c3). Its sign-off run (run c4) gave these figures.
+(run c3). Its first sign-off run (run c4) gave these figures, and the release
+1.1 run (run r11) gave the same on the same final DEF.
 
 =====================================  ==============  ===============
 Figure                                 A (run r10)     C (run c4)

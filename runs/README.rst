@@ -449,3 +449,14 @@ row stands beside this table.
      - --
      - --
      - --
+   * - r11
+     - C stepping as c5, A and B as r10, commit 302f857
+     - ``make signoff`` with ``--release`` from a clean checkout, release 1.1: A and C SIGNOFF PASS, B 30 checks pass and the throughput goal fails, every own check passes; ``make handoff`` views checked for all three
+     - +0.134 (A, B), +0.162 (C)
+     - 0
+     - +0.063 (A, B), +0.057 (C)
+     - +0.063 (A, B), +0.057 (C)
+     - 0 violations
+     - 0 (router, DRC, LVS)
+     - 121,391 (A), 121,509 (B), 122,053 (C) placed
+     - 2.171 (A), 2.174 (B), 2.197 (C)
