@@ -127,7 +127,9 @@ requirement and every output's latest and earliest delay must then agree to
 5 ps. On the A stepping of run r10, 782 arcs were compared at each corner. The
 checks agreed to 0.1 ps and the output delays to 2.9 ps, which comes from the model's
 interpolation between its load points. On the C stepping's layout of run c3,
-with the parasitics of run c4, the same 782 arcs agreed to 0.1 ps and 3.1 ps.
+with the parasitics of run c4, the same 782 arcs agreed to 0.1 ps and 3.1 ps,
+and again on the views built in the release 1.1 checkout (run r11), where the
+views of all three steppings passed their check.
 
 Using the views
 ---------------
