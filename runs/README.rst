@@ -395,16 +395,16 @@ row stands beside this table.
      - 91,350 synthesized
      - --
    * - d3
-     - released A and B, C of c3, commit ec6a481
-     - ``make drc-extra-a``, ``-b`` and ``-c``: the kit's extra DRC rules at four cores and patience 6
+     - A and B as r10, C as r11, commit 0cbe45c
+     - ``make drc-extra-a``, ``-b`` and ``-c``: the kit's deck with its extra rules, 862 rules, at four cores and patience 6, PASS on all three in 6,574, 5,251 and 7,823 s
      - --
      - --
      - --
      - --
      - --
-     - see d3
-     - as r10, c3
-     - as r10, c3
+     - 0 (extra rules, A, B, C)
+     - as r10, r11
+     - as r10, r11
    * - c4
      - C stepping as c2, layout of c3
      - ``make c-signoff`` with ``--release``: 29 checks pass, ``record`` fails for want of a row, every own check passes
