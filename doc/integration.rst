@@ -84,8 +84,9 @@ Fill and density
 ----------------
 
 The block carries no metal or active fill. Its rows are closed with the kit's
-filler cells, and the kit's main and extra DRC rules pass on its GDS without
-fill (run d1), but the density rules were not run on it. The top must fill
+filler cells, and the kit's main and extra DRC rules pass on the GDS of each
+released stepping, A, B and C, without fill (runs r11 and d3), but the density
+rules were not run on it. The top must fill
 Activ, GatPoly, Metal1 to Metal5 and TopMetal1 over the whole block, outside the
 cells and the macros, and check density on the chip. Inside the block, the
 macros' area (1.53 mm2, 21% of the die) has no fill of its own, and the
