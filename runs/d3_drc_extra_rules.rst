@@ -26,12 +26,15 @@ Memory and order
 Each run holds the layout in the command's own process (4.3 GB) and runs up
 to four KLayout decks at once, of 2 to 6 GB each, so it reached 19 GB. C
 started first (20:31). A's first start (20:34) was ended at 20:42 by a
-script of this session that watched the free memory, when 1 GB of the
-machine's 47 GB was left with C's run and C's record run (run c6) beside it. A started again at 21:38, once C's short decks had
-ended, and B at 22:57, once the release run r11 had ended. While the release
-run ran beside them, a 40 GB swap file stood on the machine for this session,
-and a run whose decks would have taken the last memory was stopped and went
-on once memory was free again: C for 37 minutes in three stops, A for 22.5
+watch script, started beside the runs, that read the free memory every 10 s
+and ended the run's process group when less than its floor was left. That
+happened when 1 GB of the machine's 47 GB was left with C's run and C's
+record run (run c6) beside it. A started again at 21:38, once C's short decks
+had ended, and B at 22:57, once the release run r11 had ended. While the
+release run ran beside them, a 40 GB swap file was added to the machine for
+these runs, and a second watch script stopped a run
+whose decks would have taken the last memory and let it go on once memory was
+free again: C for 37 minutes in three stops, A for 22.5
 minutes in one. B ran without a stop, beside the continuous-integration run
 of run r11 for its first 15 minutes. The times below include the stops.
 
