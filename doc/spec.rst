@@ -653,3 +653,164 @@ RTL freeze. The worst decide-stage register is the hand-off decision
 the C stepping's own ECOs. The C stepping's die and floorplan are the A
 stepping's, so its starting utilization rises to 46.77%, inside the
 floorplan check's limits of 44% to 48%.
+
+D derivative
+------------
+
+The D derivative carries the C stepping's RTL, constraints and testbench
+unchanged into a smaller outline. Its ports, pin edges and pin order, clocks,
+modes and timing targets are those of the C stepping. Only the die, the
+positions of the macros and pins, and the placement density change. Its
+sign-off limits are the A stepping's, with a die area of at most
+5,760,000 um2.
+
+Outline
+~~~~~~~
+
+The outline is derived from the C stepping's scan netlist as the Floorplan
+section derives A's. Its cells take 1,834,571 um2 and the macros 1,527,922 um2
+(run r11), together 3,362,493 um2. At 60% starting utilization the core needs
+5.604 mm2, which at 1.3 to 1 is 2,699.1 by 2,076.3 um. Rounded to 5,624 sites
+by 549 rows, the core is 60.0% full at 1.301 to 1. The margin of 32 sites and
+4 rows for the pins is kept.
+
+============================  ==========================  =======================
+Item                          D                           A and C
+============================  ==========================  =======================
+core                          2,699.52 x 2,075.22 um      3,057.60 x 2,351.16 um
+die                           2,730.24 x 2,105.46 um      3,088.32 x 2,381.40 um
+``die_area_um2``              5,748,411                   7,354,525
+starting utilization          60.0%                       46.0% (A), 46.8% (C)
+============================  ==========================  =======================
+
+Macro plan
+~~~~~~~~~~
+
+The three columns of the A floorplan take 703 + 784 + 703 = 2,190 um of width.
+In a core 2,700 um wide, with the 90 um intake strip and the 70 um output
+strip, that would leave two gaps of about 170 um, and a gap of 214 um beside
+the stack column overflowed by 6,332 tracks in run g3. The D plan therefore
+keeps each column whole, with A's macro order, flips and channels, but
+staggers the columns in height so that no two of them stand side by side.
+
+============  =============  ==================  ===================  ============
+Column        Macros         x (core, um)        y (core, um)         Pins face
+============  =============  ==================  ===================  ============
+intake        5 two-port     90.24 to 793.07     1,194.48 to 2,071.44  channels, MX and R0 in turn
+stack         4 single-port  957.60 to 1,742.08  0 to 725.76          a channel below each
+output        7 two-port     1,926.24 to 2,629.07  846.72 to 2,071.44  channels, MX and R0 in turn
+============  =============  ==================  ===================  ============
+
+The intake column stands behind the 90 um strip of the west edge with its top
+against the north edge of the core. The output column stands in front of the
+70 um strip of the east edge, also against the north edge. The stack column
+is centred in the width of the core and stands on its south edge, with the
+channel of its first macro along the core's edge. Its top is 121 um below the
+output column's foot and 469 um below the intake column's foot, and its sides
+are 165 um from the intake column's line and 184 um from the output column's,
+so every gap between two columns opens on rows at one end at least.
+
+==================  ============================================================
+Region              Contents
+==================  ============================================================
+north-west          intake port registers in the strip, the intake column
+south-west          curve analysis, the ring node in a strip of rows 40 rows
+                    tall at 20% to 35% of the core's width, above the ring pins
+centre              the fit loop around and above the stack column, the
+                    context table
+north-east          the output column and the output link's port registers
+south-east          loop stages that reach the output column, the scan pins
+==================  ============================================================
+
+Channels
+~~~~~~~~
+
+A channel of 60.48 um (16 rows) lies between two pin edges that face each
+other, and one of 41.58 um (11 rows) in front of a single pin edge. Each
+carries a soft placement blockage, so that only the capture registers at the
+read pins and repair buffers stand in it. Its nets leave by its two open ends
+on the horizontal layers, since the macros block Metal1 to Metal4 above and
+below it. The router's adjusted supply across a 60.48 um channel is 72 tracks
+on Metal3 (144 at 0.42 um, half kept) and 106 on Metal5 (144 less the
+straps, 85% kept), 178 in all.
+
+===================  ========  ==================================  ===============
+Channel              Macros    Nets that leave it                  Supply (tracks)
+===================  ========  ==================================  ===============
+intake, shared (2)   2 and 2   2 x 64 data, 16 address, 6 control  178
+intake, single (1)   1         64 data, 16 address, 6 control     122
+stack (4)            1 each    128 data, 8 address, 4 control      178
+output, shared (3)   2 and 2   2 x 64 data, 16 address, 6 control  178
+output, single (1)   1         32 data, 16 address, 6 control      122
+===================  ========  ==================================  ===============
+
+Each macro also has 206 (single-port) or 254 (two-port) pins tied by cells
+in its own channel: bit masks, BIST inputs and the delay selects. The busiest
+channel carries 150 nets against 178 tracks. The write data of the output
+column comes from the fit loop's decide stage, from the west, and its read data
+leaves to the port registers in the east strip, so an output channel is
+crossed from both ends.
+
+Spare islands
+~~~~~~~~~~~~~
+
+The spare islands are those of the A and C steppings: 32 gates and 8 scan
+flops at the centroid of the decide stage, clocked from ``clk``, and 32 gates
+and 4 scan flops at the centroid of the ring node, clocked from ``ring_clk``
+and kept in the ring node's region.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The rows beside the macros, less the channels and keep-outs, hold about
+3.51 mm2. The cells fill 52% of them at the start, against about 38% in A, and
+the tree and the repairs add 15% to 20% of cell area. The placer's target
+density is 0.62, above the mean fill, so that it spreads the cells without
+packing any band past what Metal2 can carry.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the A stepping's layers, widths and pitches: Metal1 rails,
+Metal5 straps 2 um wide and 30.24 um apart for each net, and TopMetal1 straps
+2.2 um wide and 75.6 um apart. The Metal5 pitch follows the macros' supply
+pins, not the die, so it stays. The C stepping's 207 mW on the workload now
+falls on 5.60 mm2 of core instead of 7.19, 28% more current a strap. The C
+stepping's drop was 0.13%, so D's is expected near 0.17%, fed at the top's
+TopMetal2 crossings 100 um apart as before, well under the 3% limit.
+
+Pin positions
+~~~~~~~~~~~~~
+
+D has a pin order file of its own, with the edges, layers, order and pitches
+of the C stepping. Each intake group of 32 bits faces the channel of its macro,
+as in A, which moves the whole west group 457.38 um north. The output groups
+move 15.12 um south with their column. The ring pins move to 731.04 um on the
+south edge, below the ring node's strip, and the scan pins to 1,850.40 um, east
+of the stack column. ``clk`` and ``rst_n`` stay at the centre of the north
+edge, at 1,365.12 and 1,364.16 um.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock structure is the A stepping's. The trunk from the north pin to the
+die centre is 1,053 um long, against 1,190 um in A, and takes one buffer ahead
+of the centre. The die centre (1,365, 1,053 um in die coordinates) lies 312 um
+above the stack column. The widest H whose buffers stand 20 um clear of the
+macros is 533 um across and 526 um up and down: its west taps at x 833 um stand
+24 um east of the intake column, and its east taps at x 1,898 um 44 um west of
+the output column. The four quadrants take about a quarter of the sinks each.
+The trunk is 137 um shorter than A's and the H 180 um narrower, so the
+insertion is expected at or below C's 2.60 ns. The skew of 0.587 ns in
+C is set by the gated branches below the taps, which the late-branch step of
+the timing ECO stage holds to 0.55 ns after the earliest macro clock pin.
+
+Longest routes
+~~~~~~~~~~~~~~
+
+The longest register-to-macro route is the output word from the decide stage
+to the top output macro's channel: about 1,300 um east and 1,250 um north, or
+2.6 mm, against about 2.2 mm in A. Buffered on Metal4 and Metal5 it costs
+about 1.0 ns at the slow corner, well inside the period after the SRAM's
+setup. Every SRAM read still lands in a register at the pin. Every other
+macro route stays inside one quadrant.
