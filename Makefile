@@ -39,6 +39,10 @@ RTL_INCLUDES ?=
 CONTEXTS ?=
 SYNTH_PARAMETERS := $(if $(CONTEXTS),CONTEXTS=$(CONTEXTS))
 
+# Floorplan plan: outline, macro columns, ring strip, pin order and placement density
+FLOORPLAN_PLAN ?= flow/plan_a.tcl
+PLAN_FILES = $(FLOORPLAN_PLAN) $(shell sed -n 's/^set plan_pin_order //p' $(FLOORPLAN_PLAN))
+
 # Constraints
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
@@ -52,9 +56,9 @@ RESERVE_NS := 1.0
 export DESIGN_NAME := $(DESIGN)
 export SDC_FILE := $(SDC_FUNC)
 export REPORTS_DIR := $(REPORTS)
-export THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
+export THREADS FLOORPLAN_PLAN PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RESERVE_PATTERN RESERVE_NS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff a-signoff b-signoff early equiv equiv-routed equiv-check check-floorplan handoff handoff-views b-sources b-synth eco1 eco2 b-gds equiv-eco1 equiv-eco2 flow-ci picture clean FORCE
+.PHONY: layout-figures all synth floorplan pdn place cts grt route eco final gds clock-report reserve-report utilization scan reset-x signoff a-signoff b-signoff early equiv equiv-routed equiv-check check-floorplan handoff handoff-views b-sources b-synth eco1 eco2 b-gds equiv-eco1 equiv-eco2 flow-ci picture clean FORCE
 all: place
 
 # Write a stage's input signature, rewritten only when its content changes, so that make skips a stage whose
@@ -80,12 +84,13 @@ define no_sdc_faults
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(SLOW_LIBS) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
-LAYOUT_INPUTS := flow/setup.tcl tools/pnr_hooks.tcl $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIBS) $(FAST_LIBS) \
+LAYOUT_INPUTS := $(PLAN_FILES) flow/setup.tcl tools/pnr_hooks.tcl $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIBS) $(FAST_LIBS) \
                  $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
-# Synthesis
+# Synthesis. SYNTH_TAKEN=1 takes the netlist in SYNTH_DIR as another build left it, and runs no synthesis.
 synth: $(SYNTH_DIR)/$(DESIGN).synth.v
 
+ifeq ($(SYNTH_TAKEN),)
 $(STAMPS)/synth.sig: FORCE
 	@test -n "$(RTL_FILES)" || { echo "make: no design.json; give RTL_FILES"; exit 1; }
 	$(call sign,$(SYNTH_INPUTS),$(DESIGN) $(SYNTH_PARAMETERS) $(RTL_INCLUDES) $(UNITS) $(RESERVE_PATTERN) $(RESERVE_NS) $(SYNTH_RUN) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) threads $(THREADS))
@@ -99,12 +104,16 @@ $(SYNTH_DIR)/$(DESIGN).synth.v: $(STAMPS)/synth.sig
 	    SYNTH_RESERVE_PATTERN="$(RESERVE_PATTERN)" SYNTH_RESERVE_NS=$(RESERVE_NS) $(SYNTH_RUN))
 	$(call no_sdc_faults,1_synth,$(SYNTH_SDC_FAULTS))
 	@cp $(SYNTH_DIR)/units.rpt $(REPORTS)/1_synth_units.rpt && cat $(REPORTS)/1_synth_units.rpt
+else
+$(SYNTH_DIR)/$(DESIGN).synth.v:
+	@test -f $@ || { echo "make: $@ is missing; build that synthesis first"; exit 1; }
+endif
 
 # Floorplan, with the scan swap
 floorplan: $(LAYOUT)/2_1_floorplan.odb
 
 $(STAMPS)/floorplan.sig: $(SYNTH_DIR)/$(DESIGN).synth.v FORCE
-	$(call sign,$< flow/floorplan.tcl flow/pin_order.tcl flow/scan.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
+	$(call sign,$< flow/floorplan.tcl flow/scan.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS))
 
 $(LAYOUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sig
 	@mkdir -p $(LAYOUT)
@@ -225,6 +234,11 @@ reserve-report: $(RESERVE_DB)
 	    $(SIGNOFF_SPEF) $(PNR_RUN) \
 	    scripts/reserve_report.tcl)
 
+# Placed cell area, density in the rows outside the channels and wirelength, for floorplan trials
+FIGURES_DB ?= $(LAYOUT)/3_place.odb
+layout-figures: $(FIGURES_DB)
+	$(call timed,layout_figures,DB_IN=$< $(PNR_RUN) scripts/layout_figures.tcl)
+
 # Starting utilization and the outline that its targets give
 utilization: $(LAYOUT)/2_1_floorplan.odb
 	$(call timed,utilization,DB_IN=$< UTILIZATION_REPORT=$(REPORTS)/2_1_floorplan_utilization.rpt $(PNR_RUN) \
@@ -256,6 +270,7 @@ signoff:
 	$(MAKE) --no-print-directory a-signoff || status=1; \
 	$(MAKE) --no-print-directory b-signoff || status=1; \
 	$(MAKE) --no-print-directory c-signoff || status=1; \
+	$(MAKE) --no-print-directory d-signoff || status=1; \
 	exit $$status
 
 a-signoff: $(LAYOUT)/final.gds signoff/power_sources.toml
@@ -273,6 +288,9 @@ handoff:
 	    STEPPING_DB=$(B_LAYOUT)/6_4_eco2_timing.odb STEPPING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)-b
 	@$(MAKE) --no-print-directory handoff-views STEPPING=C STEPPING_LAYOUT=$(BUILD)/c/layout \
 	    STEPPING_DB=$(BUILD)/c/layout/$(FINAL_FROM).odb STEPPING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)-c
+	@$(MAKE) --no-print-directory handoff-views STEPPING=D STEPPING_LAYOUT=$(BUILD)/d/layout \
+	    STEPPING_DB=$(BUILD)/d/layout/$(FINAL_FROM).odb STEPPING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)-d \
+	    FLOORPLAN_PLAN=flow/plan_d.tcl
 
 STEPPING ?= A
 STEPPING_LAYOUT ?= $(LAYOUT)
@@ -285,8 +303,9 @@ TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 corner_libs = $(if $(filter slow%,$(1)),$(SLOW_LIBS),$(if $(filter typ%,$(1)),$(TYP_LIBS),$(FAST_LIBS)))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_PIN_ORDER := $(HANDOFF)/$(DESIGN)_pin_order.tcl
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPEFS) \
-                 $(HANDOFF_LIBS) $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+                 $(HANDOFF_LIBS) $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF_PIN_ORDER)
 HANDOFF_RUN = DB_IN=$(STEPPING_DB) $(PNR_RUN) flow/handoff.tcl
 handoff-views: $(HANDOFF)/check_views.log
 
@@ -295,6 +314,10 @@ $(HANDOFF)/$(DESIGN).gds: $(STEPPING_LAYOUT)/final.gds
 
 $(HANDOFF)/$(DESIGN).v: $(STEPPING_LAYOUT)/final.v
 	@mkdir -p $(@D) && cp $< $@
+
+# The pin order of the stepping's outline, as its floorplan placed the pins
+$(HANDOFF_PIN_ORDER): $(PLAN_FILES)
+	@mkdir -p $(@D) && cp $(lastword $(PLAN_FILES)) $@
 
 $(HANDOFF)/$(DESIGN).lef: $(STEPPING_DB) flow/handoff.tcl
 	@mkdir -p $(@D)
@@ -571,6 +594,65 @@ c-signoff: c-gds
 	    eval $$check || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
 
+# D derivative: the C stepping's synthesized netlist in the compact outline of flow/plan_d.tcl, built from the
+# floorplan up in a folder of its own. Its RTL, constraints and testbench are C's.
+D := $(BUILD)/d
+D_LAYOUT := $(D)/layout
+D_SIGNOFF_CONFIG := signoff/stroker_d.toml
+D_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-d
+D_MAKE = $(MAKE) --no-print-directory BUILD=$(D) RTL_FILES="$(C_RTL)" SYNTH_DIR=$(C)/synth SYNTH_TAKEN=1 \
+    FLOORPLAN_PLAN=flow/plan_d.tcl
+
+.PHONY: d-place d-flow-ci d-early d-grt d-route d-gds d-equiv d-equiv-routed d-picture d-signoff
+d-place: c-synth
+	@$(D_MAKE) place
+
+d-flow-ci: c-synth
+	@$(D_MAKE) place check-floorplan
+
+d-early: d-place
+	@$(D_MAKE) early SIGNOFF_CONFIG=$(D_SIGNOFF_CONFIG)
+
+d-grt: c-synth
+	@$(D_MAKE) grt
+
+d-route: c-synth
+	@$(D_MAKE) route
+
+d-gds: c-synth
+	@$(D_MAKE) gds
+
+d-equiv: d-place
+	@$(D_MAKE) equiv
+
+d-equiv-routed: d-gds
+	@$(D_MAKE) equiv-routed
+
+d-picture: d-gds
+	@$(D_MAKE) picture
+
+signoff/power_sources_d.toml: d-gds scripts/power_sources.py
+	python3 scripts/power_sources.py $(D_LAYOUT)/final.def --out $@ --pitch $(TOP_STRAP_PITCH) --offset $(TOP_STRAP_OFFSET)
+
+# Sign-off of the D derivative: the whole configuration on its layout, then the project's own checks on its
+# databases, netlists and C's RTL, with C's decide reserve. Each check stands in single quotes, because D_MAKE holds
+# the RTL list in double quotes.
+D_OWN_CHECKS := \
+    '$(D_MAKE) clock-report CLOCK_FROM=5_3_eco SIGNOFF_OUT=$(D_SIGNOFF_OUT)' \
+    '$(D_MAKE) reserve-report RESERVE_FLOOR_NS=$(C_RESERVE_NS) SIGNOFF_OUT=$(D_SIGNOFF_OUT)' \
+    '$(D_MAKE) utilization' \
+    '$(D_MAKE) check-floorplan' \
+    '$(D_MAKE) scan' \
+    '$(D_MAKE) reset-x' \
+    '$(D_MAKE) equiv' \
+    '$(D_MAKE) equiv-routed'
+d-signoff: d-gds signoff/power_sources_d.toml
+	@mkdir -p $(LOGS); status=0; \
+	signoff run $(D_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(D_SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff_d.log || status=1; \
+	for check in $(D_OWN_CHECKS); do \
+	    eval $$check || { echo "make: $$check failed"; status=1; }; \
+	done; exit $$status
+
 # The kit's extra DRC rules on each stepping's GDS. The committed configuration keeps them off, as a release of this
 # size does, so make writes a copy with them on under build/ and runs the DRC check alone from it.
 EXTRA_DRC := $(BUILD)/drc_extra
@@ -585,8 +667,8 @@ define extra_drc_config
 @grep -qx 'extra_rules = true' $(2) || { echo "make: $(1) has no extra_rules line to turn on"; exit 1; }
 endef
 
-.PHONY: drc-extra drc-extra-a drc-extra-b drc-extra-c
-drc-extra: drc-extra-a drc-extra-b drc-extra-c
+.PHONY: drc-extra drc-extra-a drc-extra-b drc-extra-c drc-extra-d
+drc-extra: drc-extra-a drc-extra-b drc-extra-c drc-extra-d
 
 drc-extra-a: $(LAYOUT)/final.gds
 	$(call extra_drc_config,$(SIGNOFF_CONFIG),$(EXTRA_DRC)/$(DESIGN).toml)
@@ -602,6 +684,11 @@ drc-extra-c: c-gds
 	$(call extra_drc_config,$(C_SIGNOFF_CONFIG),$(EXTRA_DRC)/$(DESIGN)_c.toml)
 	$(call timed,drc_extra_c,signoff run $(EXTRA_DRC)/$(DESIGN)_c.toml --only drc -j $(EXTRA_DRC_JOBS) \
 	    --out $(BUILD)/signoff/$(DESIGN)-c.drc_extra)
+
+drc-extra-d: d-gds
+	$(call extra_drc_config,$(D_SIGNOFF_CONFIG),$(EXTRA_DRC)/$(DESIGN)_d.toml)
+	$(call timed,drc_extra_d,signoff run $(EXTRA_DRC)/$(DESIGN)_d.toml --only drc -j $(EXTRA_DRC_JOBS) \
+	    --out $(BUILD)/signoff/$(DESIGN)-d.drc_extra)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(REPORTS) $(LOGS) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff $(BUILD)/handoff

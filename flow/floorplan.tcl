@@ -2,17 +2,16 @@
 
 source flow/setup.tcl
 
-# Size the outline from the frozen RTL's scan netlist, fixed at RTL freeze. Its cells take 1,779,789 um2 and the 16
-# macros 12 x 702.83 x 136.97 + 4 x 784.48 x 118.78 = 1,527,922 um2. At 46% starting utilization the core is
-# 3,307,711 / 0.46 = 7.191 mm2, which at 1.3 : 1 is 3,057.4 x 2,351.8 um: 6,370 sites by 622 rows.
+# Read the outline, macro columns, ring strip, pin order and density of this outline
+source $::env(FLOORPLAN_PLAN)
 set site 0.48
 set row 3.78
-set core_width [expr {6370 * $site}]
-set core_height [expr {622 * $row}]
+set core_width [expr {$plan_core_sites * $site}]
+set core_height [expr {$plan_core_rows * $row}]
 
-# Leave a margin of whole sites and rows between die and core for the pins
-set margin_x [expr {32 * $site}]
-set margin_y [expr {4 * $row}]
+# Leave the plan's margin between die and core for the pins
+set margin_x [expr {$plan_margin_sites * $site}]
+set margin_y [expr {$plan_margin_rows * $row}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -148,32 +147,41 @@ proc place_column_apart {macros x y} {
     return $channels
 }
 
-# Place the intake column behind an 80 um strip of rows for the intake port registers on the west edge. The 161
-# intake bits spread over the column's height and turn north or south in the strip to reach three channel mouths,
-# which crowded a 60 um strip (run r2).
-set port_strip 80.0
-set intake_x [expr {ceil(($port_strip + 10.0) / $site) * $site}]
-set intake_y [expr {round(($core_height - [column_height $intake_macros]) / 2 / $row) * $row}]
-set channels [place_column $intake_macros $intake_x $intake_y]
+# Find a column's west edge and foot from the plan. West and east give the strip between the core's edge and the
+# column, centre centres it; middle centres it in height with an offset north, top and bottom give the gap to the
+# core's edge, and below_centre the gap from the column's top down to the core's centre.
+proc column_origin {name macros height} {
+    global plan_columns core_width core_height site row
+    lassign [dict get $plan_columns $name] x_rule x_value y_rule y_value
+    set width [expr {[[[lindex $macros 0] getMaster] getWidth] / 1000.0}]
+    switch $x_rule {
+        west {set x [expr {ceil($x_value / $site) * $site}]}
+        east {set x [expr {floor(($core_width - $x_value - $width) / $site) * $site}]}
+        centre {set x [expr {round(($core_width - $width) / 2 / $site) * $site}]}
+        default {error "floorplan: column $name has no x rule '$x_rule'"}
+    }
+    switch $y_rule {
+        middle {set y [expr {round((($core_height - $height) / 2 + $y_value) / $row) * $row}]}
+        top {set y [expr {floor(($core_height - $y_value - $height) / $row + 1e-6) * $row}]}
+        bottom {set y [expr {ceil($y_value / $row - 1e-6) * $row}]}
+        below_centre {set y [expr {round(($core_height / 2 - $y_value - $height) / $row) * $row}]}
+        default {error "floorplan: column $name has no y rule '$y_rule'"}
+    }
+    return [list $x $y]
+}
 
-# Place the output column in front of a 60 um strip of rows for out_link's port registers on the east edge. It
-# stands 300 um north of centre, so that it overlaps the stack column less and the gap between them carries the
-# loop's north-south wires over a shorter stretch (runs g3 and r2).
-set output_strip 60.0
-set output_width [expr {[[[lindex $output_macros 0] getMaster] getWidth] / 1000.0}]
-set output_x [expr {floor(($core_width - $output_strip - 10.0 - $output_width) / $site) * $site}]
-set output_y [expr {round((($core_height - [column_height $output_macros]) / 2 + 300.0) / $row) * $row}]
+# Place the intake and output columns, whose macros alternate their flips across shared channels
+set channels {}
+lassign [column_origin intake $intake_macros [column_height $intake_macros]] intake_x intake_y
+lappend channels {*}[place_column $intake_macros $intake_x $intake_y]
+lassign [column_origin output $output_macros [column_height $output_macros]] output_x output_y
 lappend channels {*}[place_column $output_macros $output_x $output_y]
 
-# Place the stack column in the middle of the die's width, with its top 40 um below the die centre, for the fit loop
-# to ring it. The centre then stays free for the root of the clock H-tree, and the trunk from the north pin reaches
-# it over rows alone. All four macros are read or written as one word in every cycle, so two of them facing one
+# Place the stack column. All four macros are read or written as one word in every cycle, so two of them facing one
 # channel overflowed its mouths (run g1): each faces its own.
-set stack_width [expr {[[[lindex $stack_macros 0] getMaster] getWidth] / 1000.0}]
 set stack_macro_height [expr {[[[lindex $stack_macros 0] getMaster] getHeight] / 1000.0}]
 set stack_height [expr {[llength $stack_macros] * (ceil(($stack_macro_height + $shared_channel) / $row) * $row)}]
-set stack_x [expr {round(($core_width - $stack_width) / 2 / $site) * $site}]
-set stack_y [expr {round(($core_height / 2 - 40.0 - $stack_height) / $row) * $row}]
+lassign [column_origin stack $stack_macros $stack_height] stack_x stack_y
 lappend channels {*}[place_column_apart $stack_macros $stack_x $stack_y]
 
 # Fix the macros and report where they stand
@@ -199,9 +207,9 @@ puts "floorplan: [llength $channels] channels under soft blockages"
 
 # Spare-cell islands are placed after global placement, once the decide stage and the ring node have a place
 
-# Place every signal pin where the pin order file puts it, on the die edge and at the pin placer's size. The west and
-# east positions face the intake and output macro columns, so they must move with the columns.
-source flow/pin_order.tcl
+# Place every signal pin where the plan's pin order file puts it, on the die edge and at the pin placer's size. The
+# west and east positions face the intake and output macro columns, so they must move with the columns.
+source $plan_pin_order
 set pin_width 0.2
 set pin_length 0.72
 set placed {}
@@ -256,8 +264,9 @@ swap_scan_flops
 # Keep the ring node, scan flops included, in a strip of rows above the ring pins, so that its port registers stand
 # next to them. The placer otherwise pulls it 2 mm north towards the context table, which its control word feeds
 # under a one-period bound alone.
-set ring_box [list [expr {$core_x0 + 0.28 * $core_width}] [expr {$core_y0}] \
-    [expr {$core_x0 + 0.47 * $core_width}] [expr {$core_y0 + 40 * $row}]]
+lassign $plan_ring_strip ring_west ring_east ring_rows
+set ring_box [list [expr {$core_x0 + $ring_west * $core_width}] [expr {$core_y0}] \
+    [expr {$core_x0 + $ring_east * $core_width}] [expr {$core_y0 + $ring_rows * $row}]]
 set ring_region [odb::dbRegion_create $block ring_node]
 odb::dbBox_create $ring_region {*}[lmap value $ring_box {ord::microns_to_dbu $value}]
 $ring_region setRegionType INCLUSIVE

@@ -9,10 +9,9 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Place the cells for timing and routes. The cells fill about 38% of the rows left beside the macros, and a target
-# density of 0.45 spreads them into the corners: at 0.60 the middle band packed so tight that its Metal2 overflowed
-# (runs g2 and g3).
-global_placement -timing_driven -routability_driven -density 0.45
+# Place the cells for timing and routes, at the plan's target density
+source $::env(FLOORPLAN_PLAN)
+global_placement -timing_driven -routability_driven -density $plan_density
 
 # Find the centre of the placed instances whose names match a pattern, in database units
 proc centroid {pattern} {

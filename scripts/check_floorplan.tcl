@@ -21,8 +21,9 @@ proc um {value} {
 }
 
 # Targets
-set utilization_target 0.46
-set utilization_ceiling 0.52
+source $::env(FLOORPLAN_PLAN)
+set utilization_target $plan_utilization
+set utilization_ceiling [expr {$plan_utilization + 0.06}]
 set single_channel 40.0
 set shared_channel 60.0
 set chains 8
@@ -202,8 +203,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "check_floorplan: pins by edge $sides"
 
-# Check every signal pin against the pin order: its edge, layer, rank along the edge and position
-source flow/pin_order.tcl
+# Check every signal pin against the plan's pin order: its edge, layer, rank along the edge and position
+source $plan_pin_order
 set ordered {}
 foreach place [pin_order_places] {
     lassign $place port edge layer position

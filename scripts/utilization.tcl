@@ -11,9 +11,10 @@ proc limit {name default} {
     }
     return $default
 }
-set utilization_target 0.46
-set utilization_min [limit UTILIZATION_MIN 0.44]
-set utilization_max [limit UTILIZATION_MAX 0.48]
+source $::env(FLOORPLAN_PLAN)
+set utilization_target $plan_utilization
+set utilization_min [limit UTILIZATION_MIN [expr {$plan_utilization - 0.02}]]
+set utilization_max [limit UTILIZATION_MAX [expr {$plan_utilization + 0.02}]]
 set aspect_target 1.3
 set aspect_min [limit ASPECT_MIN 1.25]
 set aspect_max [limit ASPECT_MAX 1.35]
@@ -85,6 +86,10 @@ check [expr {$utilization >= $utilization_min && $utilization <= $utilization_ma
 set aspect [expr {$core_width / $core_height}]
 check [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] [format \
     "aspect ratio %.3f (width over height), target %.2f, limits %.2f to %.2f" $aspect $aspect_target $aspect_min $aspect_max]
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+check [expr {$die_area <= $plan_die_area_max}] [format "die area %.0f um2, %.2f x %.2f um, limit %.0f um2" $die_area \
+    [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $plan_die_area_max]
 
 # Derive the outline that the targets give for this netlist, in whole sites and rows
 set outline_area [expr {($cell_area + $macro_area) / $utilization_target}]
