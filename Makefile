@@ -506,6 +506,12 @@ $(REPORTS)/3_place_units.png: $(LAYOUT)/3_place.odb $(LAYOUT)/final.def scripts/
 	    --clock-def $(LAYOUT)/final.def $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    --out $@ --small-out $(@:.png=_small.png))
 
+# Units in colour on the placed cells with the global router's gcells over capacity marked, for floorplan trials
+$(REPORTS)/5_1_grt_congestion.png: $(LAYOUT)/5_1_grt.odb scripts/unit_picture.py
+	$(call timed,picture_congestion,$(PYTHON_EXE) scripts/unit_picture.py --def $(LAYOUT)/5_1_grt_func.def \
+	    --congestion $(REPORTS)/5_1_grt_congestion.rpt $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    --out $@ --width 1200)
+
 # Macros and power grid of a stepping's DEF against the A stepping's
 FROZEN_REFERENCE ?= $(LAYOUT)/final.def
 FROZEN_DEF ?= $(B_LAYOUT)/final.def

@@ -205,6 +205,15 @@ foreach channel $channels {
 }
 puts "floorplan: [llength $channels] channels under soft blockages"
 
+# Keep cells out of the plan's empty regions, in core coordinates, whose rows lead nowhere but the routes through them
+foreach region $plan_empty_regions {
+    lassign $region x0 y0 x1 y1
+    odb::dbBlockage_create $block \
+        [ord::microns_to_dbu [expr {$core_x0 + $x0}]] [ord::microns_to_dbu [expr {$core_y0 + $y0}]] \
+        [ord::microns_to_dbu [expr {$core_x0 + $x1}]] [ord::microns_to_dbu [expr {$core_y0 + $y1}]]
+}
+puts "floorplan: [llength $plan_empty_regions] empty regions under placement blockages"
+
 # Spare-cell islands are placed after global placement, once the decide stage and the ring node have a place
 
 # Place every signal pin where the plan's pin order file puts it, on the die edge and at the pin placer's size. The

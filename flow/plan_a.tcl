@@ -28,6 +28,9 @@ set plan_columns {
     stack   {centre 0.0    below_centre 40.0}
 }
 
+# No region is kept empty of cells
+set plan_empty_regions {}
+
 # Keep the ring node in a strip of rows above the ring pins: from 28% to 47% of the core's width, 40 rows tall
 set plan_ring_strip {0.28 0.47 40}
 

@@ -27,10 +27,14 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
 }
 set channel_area 0.0
+set empty_area 0.0
 foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set area [expr {double([$box dx]) * [$box dy] / $dbu / $dbu}]
     if {[$blockage isSoft]} {
-        set box [$blockage getBBox]
-        set channel_area [expr {$channel_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+        set channel_area [expr {$channel_area + $area}]
+    } else {
+        set empty_area [expr {$empty_area + $area}]
     }
 }
 
@@ -65,6 +69,6 @@ set die [$block getDieArea]
 puts [format "layout_figures: die %.2f x %.2f um, %.0f um2" [expr {double([$die dx]) / $dbu}] \
     [expr {double([$die dy]) / $dbu}] [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
 puts [format "layout_figures: %d cells, %.0f um2; macros %.0f um2" $cell_count $cell_area $macro_area]
-puts [format "layout_figures: rows %.0f um2, channels %.0f um2, placed density %.1f%% of the rows outside the channels" \
-    $row_area $channel_area [expr {100.0 * $cell_area / ($row_area - $channel_area)}]]
+puts [format "layout_figures: rows %.0f um2, channels %.0f um2, empty regions %.0f um2, placed density %.1f%% of the rest" \
+    $row_area $channel_area $empty_area [expr {100.0 * $cell_area / ($row_area - $channel_area - $empty_area)}]]
 puts [format "layout_figures: signal HPWL %.3f m" [expr {double($hpwl) / $dbu / 1e6}]]

@@ -26,6 +26,8 @@ UNITS = [
 TOP_LEVEL = ("top", "top level", 0xC8C8C8)
 MACRO_FILL = 0xF4F4F4
 MACRO_FRAME = 0x303030
+CONGESTION_COLOUR = 0xFF0000
+CONGESTION_BOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
 CLOCK_COLOUR = 0x000000
 TAP_COLOUR = 0x555555
 BACKGROUND = 0xFFFFFF
@@ -167,7 +169,7 @@ def assign_units(design):
 
 
 # Read the routed wires and buffers of the clock trunk and H-tree, and the taps' nets to the first tree buffers
-def read_clock(path, sizes, units):
+def read_clock(path, sizes, units, required=True):
     places = {}
     nets = []
     with open(path) as handle:
@@ -200,7 +202,9 @@ def read_clock(path, sizes, units):
             (taps if tap else trunk).append((int(x1), int(y1), int(x2), int(y2)))
     found = {name: places[name] for name in buffers if name in places}
     if not any(CLOCK_BUFFER.match(name) for name in found):
-        fail(f"{path} has no clock trunk or H-tree buffers")
+        if required:
+            fail(f"{path} has no clock trunk or H-tree buffers")
+        say(f"{path} has no clock trunk yet")
     say(f"clock trunk and H-tree: {len(nets)} nets, {len(trunk)} + {len(taps)} wire segments, {len(found)} buffers")
     return trunk, taps, found
 
@@ -251,7 +255,17 @@ class Picture:
         say(f"wrote {path}, {width} x {height} px")
 
 
-def build(design, owner, clock, formats):
+def read_congestion(path, units):
+    boxes = []
+    with open(path) as handle:
+        for line in handle:
+            match = CONGESTION_BOX.search(line)
+            if match:
+                boxes.append(tuple(round(float(value) * units) for value in match.groups()))
+    return boxes
+
+
+def build(design, owner, clock, formats, congestion):
     picture = Picture(design)
     um = lambda value: round(value * design.units)
     die = db.Box(*design.die)
@@ -304,6 +318,13 @@ def build(design, owner, clock, formats):
         size = um(36) if CLOCK_BUFFER.match(name) else um(22)
         layers["clock"].insert(db.Box(x - size // 2, y - size // 2, x + size // 2, y + size // 2))
 
+    # Mark the global router's gcells over capacity, grown so that single gcells show at this scale
+    if congestion is not None:
+        marks = db.Region()
+        for box in congestion:
+            marks.insert(db.Box(*box))
+        picture.layer("congestion", CONGESTION_COLOUR, CONGESTION_COLOUR).insert(marks.sized(um(10)).merged())
+
     # Frame the die
     outline = picture.layer("die", BACKGROUND, 0x000000, pattern=1, width=2)
     outline.insert(db.Region(die) - db.Region(die).sized(-um(1)))
@@ -313,6 +334,8 @@ def build(design, owner, clock, formats):
     entries = [(label, colour, "cells") for _, label, colour in UNITS] + [
         (TOP_LEVEL[1], TOP_LEVEL[2], "cells"), ("macros, pin edge", MACRO_FILL, "macro"),
         ("clock trunk, H-tree", CLOCK_COLOUR, "clock"), ("tap nets", TAP_COLOUR, "clock")]
+    if congestion is not None:
+        entries.append(("over capacity, global route", CONGESTION_COLOUR, "cells"))
     areas = {}
     for tag, (width, text, columns) in formats.items():
         label_width = max(text_region(label, text * 1000).bbox().width() for label, _, _ in entries) / 1000
@@ -355,7 +378,8 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the placed design with each unit in its own colour")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
-    parser.add_argument("--clock-def", required=True, help="DEF with the clock trunk and H-tree routed")
+    parser.add_argument("--clock-def", help="DEF with the clock trunk and H-tree routed, if any")
+    parser.add_argument("--congestion", help="global route congestion report, whose gcells over capacity are marked")
     parser.add_argument("--out", required=True, help="full-size picture")
     parser.add_argument("--width", type=int, default=2000)
     parser.add_argument("--small-out", help="small picture")
@@ -369,14 +393,18 @@ def main():
     if not design.macros:
         fail("no macros placed")
     owner = assign_units(design)
-    clock = read_clock(args.clock_def, sizes, design.units)
+    clock = read_clock(args.clock_def or args.placed, sizes, design.units, required=not args.congestion)
+    congestion = None
+    if args.congestion:
+        congestion = read_congestion(args.congestion, design.units)
+        say(f"{args.congestion}: {len(congestion)} gcells over capacity")
 
     # Set the legend's text 15 px tall beside the die in the full-size picture, and 10 px in columns below it in
     # the small one
     formats = {"full": (args.width, 15, 0)}
     if args.small_out:
         formats["small"] = (args.small_width, 10, 3)
-    picture, areas = build(design, owner, clock, formats)
+    picture, areas = build(design, owner, clock, formats, congestion)
 
     picture.show()
     for tag, path, width in (("full", args.out, args.width), ("small", args.small_out, args.small_width)):
