@@ -276,3 +276,61 @@ option figures.
      - Fixed in the model and the specification. The workload and arcs runs
        check that TESTS plus EMPTY fit the slots of the CYCLES window, and
        pass (runs c2 and c4).
+
+D derivative review
+-------------------
+
+The D derivative's plan (Stroker specification, D derivative) was reviewed
+against the requirements and the specification alone, before the first
+layout run, by working concrete cases through it: the outline and its
+rounding, the macro positions and gaps, the tracks across each channel, the
+pin positions, the longest routes against the period, the clock trunk and
+H-tree taps against the keep-outs, and the IR drop at the workload's power.
+The outline, macro positions, pin edges, timing budgets, clock taps and grid
+held. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - D-1
+     - high
+     - The plan says D's limits are A's, and the specification gives A's
+       ceiling as 93,000 logic cells, but D's locked limits set ``cells`` to
+       62,000, under C's 88,816.
+     - None needed. The locked setting is A's own 62,000, and the sign-off
+       size check allows 1.5 times the setting, 93,000 logic cells, as review
+       item DR-10 states. The specification now says so.
+     - The sign-off command's size check on D's synthesized netlist (C's):
+       88,816 against 93,000.
+   * - D-2
+     - medium
+     - D starts at 60.0% utilization, while the floorplan and utilization
+       checks held every outline to A's window of 44% to 48%, so the
+       continuous-integration floorplan check would fail on every landing.
+     - Both checks take the target from the outline's plan: 58% to 62% and a
+       ceiling of 66% for D, 44% to 48% and 52% for A as before.
+     - ``make d-flow-ci`` and the utilization check of D's sign-off.
+   * - D-3
+     - medium
+     - The channel text gave a single pin edge 41.58 um, which is 122 tracks,
+       while each stack macro's 140 nets must leave its channel.
+     - Each stack macro faces a channel of its own of 60.48 um (178 tracks),
+       as the floorplan script already placed it. The specification states
+       it.
+     - Fixed in the specification. Global route of each trial shows no
+       gcell over capacity inside a stack channel.
+   * - D-4
+     - medium
+     - The free-row figure (3.51 mm2) was not derived from the keep-outs, and
+       the fill after the tree and repairs (15% to 20% more area) reaches the
+       planned target density of 0.62.
+     - The free rows and the placed density are measured on the placed
+       design (``make layout-figures``) and the target density is judged in
+       the floorplan trials.
+     - The trials' table in the record of run g4.

@@ -662,7 +662,8 @@ unchanged into a smaller outline. Its ports, pin edges and pin order, clocks,
 modes and timing targets are those of the C stepping. Only the die, the
 positions of the macros and pins, and the placement density change. Its
 sign-off limits are the A stepping's, with a die area of at most
-5,760,000 um2.
+5,760,000 um2. The size setting of 62,000 cells is A's, and the sign-off size
+check allows 1.5 times it, 93,000 logic cells, against C's 88,816.
 
 Outline
 ~~~~~~~
@@ -672,7 +673,8 @@ section derives A's. Its cells take 1,834,571 um2 and the macros 1,527,922 um2
 (run r11), together 3,362,493 um2. At 60% starting utilization the core needs
 5.604 mm2, which at 1.3 to 1 is 2,699.1 by 2,076.3 um. Rounded to 5,624 sites
 by 549 rows, the core is 60.0% full at 1.301 to 1. The margin of 32 sites and
-4 rows for the pins is kept.
+4 rows for the pins is kept. The utilization check holds D to 58% to 62%, and
+the floorplan check to a ceiling of 66% on the placed design.
 
 ============================  ==========================  =======================
 Item                          D                           A and C
@@ -689,56 +691,63 @@ Macro plan
 The three columns of the A floorplan take 703 + 784 + 703 = 2,190 um of width.
 In a core 2,700 um wide, with the 90 um intake strip and the 70 um output
 strip, that would leave two gaps of about 170 um, and a gap of 214 um beside
-the stack column overflowed by 6,332 tracks in run g3. The D plan therefore
-keeps each column whole, with A's macro order, flips and channels, but
-staggers the columns in height so that no two of them stand side by side.
+the stack column overflowed by 6,332 tracks in run g3. The D plan keeps each
+column whole, with A's macro order, flips and channels, and puts the stack and
+output columns one above the other on the east side, so that no two columns
+stand side by side. The fit loop then has the whole centre of the core, with
+the stack channels and the output channels opening on its east side.
 
-============  =============  ==================  ===================  ============
-Column        Macros         x (core, um)        y (core, um)         Pins face
-============  =============  ==================  ===================  ============
-intake        5 two-port     90.24 to 793.07     1,194.48 to 2,071.44  channels, MX and R0 in turn
-stack         4 single-port  957.60 to 1,742.08  0 to 725.76          a channel below each
-output        7 two-port     1,926.24 to 2,629.07  846.72 to 2,071.44  channels, MX and R0 in turn
-============  =============  ==================  ===================  ============
+============  =============  ======================  =====================  ================================
+Column        Macros         x (core, um)            y (core, um)           Pins face
+============  =============  ======================  =====================  ================================
+intake        5 two-port     90.24 to 793.07         601.02 to 1,477.98     channels, MX and R0 in turn
+stack         4 single-port  1,874.88 to 2,659.36    0 to 725.76            a channel below each macro
+output        7 two-port     1,926.24 to 2,629.07    850.50 to 2,075.22     channels, MX and R0 in turn
+============  =============  ======================  =====================  ================================
 
-The intake column stands behind the 90 um strip of the west edge with its top
-against the north edge of the core. The output column stands in front of the
-70 um strip of the east edge, also against the north edge. The stack column
-is centred in the width of the core and stands on its south edge, with the
-channel of its first macro along the core's edge. Its top is 121 um below the
-output column's foot and 469 um below the intake column's foot, and its sides
-are 165 um from the intake column's line and 184 um from the output column's,
-so every gap between two columns opens on rows at one end at least.
+The intake column stands behind the 90 um strip of the west edge at
+mid-height, as in A, with curve analysis above and below it. The output
+column stands in front of the 70 um strip of the east edge with its top at the
+north edge of the core. The stack column stands on the south edge, 40 um from
+the east edge. Two regions are kept free of cells by placement blockages,
+because their rows lead nowhere: the 35 um corridor between the stack column
+and the east edge, which carries the address and control nets that all four
+stack macros share, and the 125 um pocket between the stack column's top and
+the output column's foot, which both macros face with their backs. Cells
+placed there in the trials routed out through the pocket's mouth and the die
+margin, and overflowed both (run g4).
 
 ==================  ============================================================
 Region              Contents
 ==================  ============================================================
-north-west          intake port registers in the strip, the intake column
-south-west          curve analysis, the ring node in a strip of rows 40 rows
-                    tall at 20% to 35% of the core's width, above the ring pins
-centre              the fit loop around and above the stack column, the
-                    context table
-north-east          the output column and the output link's port registers
-south-east          loop stages that reach the output column, the scan pins
+west                intake port registers in the strip, the intake column,
+                    curve analysis above and below it, the context table
+south-west          the ring node in a strip 40 rows tall at 20% to 35% of the
+                    core's width, above the ring pins
+centre              the fit loop, from the intake column to the stack and output
+                    channels
+east                the output column over the stack column, the output link's
+                    port registers in the strip
 ==================  ============================================================
 
 Channels
 ~~~~~~~~
 
 A channel of 60.48 um (16 rows) lies between two pin edges that face each
-other, and one of 41.58 um (11 rows) in front of a single pin edge. Each
-carries a soft placement blockage, so that only the capture registers at the
-read pins and repair buffers stand in it. Its nets leave by its two open ends
-on the horizontal layers, since the macros block Metal1 to Metal4 above and
-below it. The router's adjusted supply across a 60.48 um channel is 72 tracks
-on Metal3 (144 at 0.42 um, half kept) and 106 on Metal5 (144 less the
-straps, 85% kept), 178 in all.
+other, and in front of each stack macro, and one of 41.58 um (11 rows) in
+front of the last macro of the intake and output columns. Each carries a soft
+placement blockage, so that only the capture registers at the read pins and
+repair buffers stand in it. Its nets leave by its open ends on the horizontal
+layers, since the macros block Metal1 to Metal4 above and below it. The
+router's adjusted supply across a 60.48 um channel is 72 tracks on Metal3 (144
+at 0.42 um, half kept) and 106 on Metal5 (144 less the straps, 85% kept), 178
+in all, and 122 across a 41.58 um channel.
 
 ===================  ========  ==================================  ===============
 Channel              Macros    Nets that leave it                  Supply (tracks)
 ===================  ========  ==================================  ===============
 intake, shared (2)   2 and 2   2 x 64 data, 16 address, 6 control  178
-intake, single (1)   1         64 data, 16 address, 6 control     122
+intake, single (1)   1         64 data, 16 address, 6 control      122
 stack (4)            1 each    128 data, 8 address, 4 control      178
 output, shared (3)   2 and 2   2 x 64 data, 16 address, 6 control  178
 output, single (1)   1         32 data, 16 address, 6 control      122
@@ -746,10 +755,9 @@ output, single (1)   1         32 data, 16 address, 6 control      122
 
 Each macro also has 206 (single-port) or 254 (two-port) pins tied by cells
 in its own channel: bit masks, BIST inputs and the delay selects. The busiest
-channel carries 150 nets against 178 tracks. The write data of the output
-column comes from the fit loop's decide stage, from the west, and its read data
-leaves to the port registers in the east strip, so an output channel is
-crossed from both ends.
+channel carries 150 nets against 178 tracks. The stack channels and the write
+side of the output channels are reached from the west, where the fit loop
+stands. The output channels' read data leaves east to the port registers.
 
 Spare islands
 ~~~~~~~~~~~~~
@@ -762,11 +770,12 @@ and kept in the ring node's region.
 Placement density
 ~~~~~~~~~~~~~~~~~
 
-The rows beside the macros, less the channels and keep-outs, hold about
-3.51 mm2. The cells fill 52% of them at the start, against about 38% in A, and
-the tree and the repairs add 15% to 20% of cell area. The placer's target
-density is 0.62, above the mean fill, so that it spreads the cells without
-packing any band past what Metal2 can carry.
+The placed design's rows hold 3.93 mm2, less 0.46 mm2 of channels and
+0.13 mm2 of empty regions, so 3.34 mm2 is open to cells. The placed and
+repaired cells take 1.93 mm2 of it, 57.8% (run g4, ``make layout-figures``),
+against about 38% in A. The placer's target density is 0.62, which spreads the
+cells over the open rows without packing any band past what Metal2 can carry.
+A target of 0.58 gave more overflow in the trials, not less (run g4).
 
 Power grid
 ~~~~~~~~~~
@@ -775,19 +784,19 @@ The grid keeps the A stepping's layers, widths and pitches: Metal1 rails,
 Metal5 straps 2 um wide and 30.24 um apart for each net, and TopMetal1 straps
 2.2 um wide and 75.6 um apart. The Metal5 pitch follows the macros' supply
 pins, not the die, so it stays. The C stepping's 207 mW on the workload now
-falls on 5.60 mm2 of core instead of 7.19, 28% more current a strap. The C
-stepping's drop was 0.13%, so D's is expected near 0.17%, fed at the top's
-TopMetal2 crossings 100 um apart as before, well under the 3% limit.
+falls on 5.60 mm2 of core instead of 7.19, so the current a unit area rises by
+28%. The C stepping's drop was 0.13%, so D's is expected near 0.17%, fed at
+the top's TopMetal2 crossings 100 um apart as before, well under the 3% limit.
 
 Pin positions
 ~~~~~~~~~~~~~
 
 D has a pin order file of its own, with the edges, layers, order and pitches
 of the C stepping. Each intake group of 32 bits faces the channel of its macro,
-as in A, which moves the whole west group 457.38 um north. The output groups
-move 15.12 um south with their column. The ring pins move to 731.04 um on the
-south edge, below the ring node's strip, and the scan pins to 1,850.40 um, east
-of the stack column. ``clk`` and ``rst_n`` stay at the centre of the north
+as in A, which moves the whole west group 136.08 um south. The output groups
+move 11.34 um south with their column. The ring pins move to 731.04 um on the
+south edge, below the ring node's strip. The scan pins stay at 1,697.76 um,
+west of the stack column. ``clk`` and ``rst_n`` stay at the centre of the north
 edge, at 1,365.12 and 1,364.16 um.
 
 Clock structure
@@ -795,22 +804,25 @@ Clock structure
 
 The clock structure is the A stepping's. The trunk from the north pin to the
 die centre is 1,053 um long, against 1,190 um in A, and takes one buffer ahead
-of the centre. The die centre (1,365, 1,053 um in die coordinates) lies 312 um
-above the stack column. The widest H whose buffers stand 20 um clear of the
-macros is 533 um across and 526 um up and down: its west taps at x 833 um stand
-24 um east of the intake column, and its east taps at x 1,898 um 44 um west of
-the output column. The four quadrants take about a quarter of the sinks each.
-The trunk is 137 um shorter than A's and the H 180 um narrower, so the
-insertion is expected at or below C's 2.60 ns. The skew of 0.587 ns in
-C is set by the gated branches below the taps, which the late-branch step of
-the timing ECO stage holds to 0.55 ns after the earliest macro clock pin.
+of the centre. The widest H whose buffers stand 20 um clear of the macros is
+533 um across and 466 um up and down. Its west taps at x 833 um (die
+coordinates) stand 24 um east of the intake column. Its east taps at x
+1,898 um stand in front of the output column and over the stack column's west
+end, and the south-east tap falls in the mouth of stack macro 3's channel,
+between macros 2 and 3, where it routed without a violation (run v1). An H set
+at 495 by 526 um, with every tap outside the macros' rows and channels, was
+also built: its skew on the router's extraction was 0.548 ns against 0.477 ns,
+so the widest H is kept. The macro clock pins reach their tap through no clock
+gate, so they arrive about 0.35 ns before the registers, and the skew is
+measured from the earliest of them. The late-branch step of the timing ECO
+stage holds the latest registers to 0.55 ns after that pin.
 
 Longest routes
 ~~~~~~~~~~~~~~
 
-The longest register-to-macro route is the output word from the decide stage
-to the top output macro's channel: about 1,300 um east and 1,250 um north, or
-2.6 mm, against about 2.2 mm in A. Buffered on Metal4 and Metal5 it costs
-about 1.0 ns at the slow corner, well inside the period after the SRAM's
-setup. Every SRAM read still lands in a register at the pin. Every other
-macro route stays inside one quadrant.
+The longest register-to-macro routes run from the fit loop's decide stage,
+near the stack channels' mouths, to the top output macro's channel: about
+1,300 um north and 600 um east, or 1.9 mm, against about 2.2 mm in A.
+Buffered on Metal4 and Metal5 it costs about 0.8 ns at the slow corner, well
+inside the period after the SRAM's setup. Every SRAM read still lands in a
+register at the pin.

@@ -14,23 +14,32 @@ set plan_die_area_max 5760000
 set plan_margin_sites 32
 set plan_margin_rows 4
 
-# Stagger the three columns in height, so that no two stand side by side. At this width A's columns would leave two
-# gaps of about 170 um, and a gap of 214 um beside the stack column overflowed badly (run g3). The intake and output
-# columns stand against the north edge of the core behind their port strips, and the stack column stands on the
-# south edge, centred, with the fit loop around and above it and the die centre free for the H-tree's root.
+# Keep each column whole, as in A, and stand the output column over the stack column on the east side, so that no
+# two columns stand side by side and the fit loop has the whole centre. At this width A's three columns abreast would
+# leave gaps of about 170 um, and a gap of 214 um beside the stack column overflowed badly (run g3). The intake column
+# stands at mid-height behind its port strip, the output column in front of its strip with its top at the core's
+# north edge, and the stack column on the south edge, 40 um from the east edge (run g4).
 set plan_columns {
-    intake  {west 90.0     top 0.0}
+    intake  {west 90.0     middle 0.0}
     output  {east 70.0     top 0.0}
-    stack   {centre 0.0    bottom 0.0}
+    stack   {east 40.0     bottom 0.0}
 }
 
-# Keep the ring node in a strip of rows above the ring pins, west of the stack column: from 20% to 35% of the core's
-# width, 40 rows tall
+# Keep cells out of the corridor east of the stack column, which carries the address and control nets that the four
+# stack macros share, and out of the pocket between the stack column's top and the output column's foot, which both
+# face with their backs. Cells placed there routed out through the pocket's mouth and the die margin, and overflowed
+# both (run g4).
+set plan_empty_regions {
+    {2664.16 0.0 2699.52 725.76}
+    {1874.88 725.76 2699.52 850.50}
+}
+
+# Keep the ring node in a strip of rows above the ring pins, from 20% to 35% of the core's width, 40 rows tall
 set plan_ring_strip {0.20 0.35 40}
 
 # Pin positions
 set plan_pin_order flow/pin_order_d.tcl
 
-# Place the cells at a target density of 0.62. They fill about 52% of the rows left beside the macros and channels,
-# and the tree and repairs add 15% to 20% of cell area.
+# Place the cells at a target density of 0.62. Placed and repaired, they fill 57.8% of the rows outside the channels
+# and empty regions, and a target of 0.58 overflowed more (run g4).
 set plan_density 0.62

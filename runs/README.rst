@@ -460,3 +460,14 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 121,391 (A), 121,509 (B), 122,053 (C) placed
      - 2.171 (A), 2.174 (B), 2.197 (C)
+   * - g4
+     - C stepping's netlist in the D outline, plans a to g
+     - global route without a tree of seven floorplans; g taken (stack column under the output column, two empty regions)
+     - +0.366 (g, global route)
+     - 0
+     - --
+     - --
+     - 42 tracks over the adjusted capacity (g), 714 to 3,736 (a to f)
+     - --
+     - 105,758 placed (g)
+     - 1.932 (g)
