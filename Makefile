@@ -655,6 +655,13 @@ D_OWN_CHECKS := \
 d-signoff: d-gds signoff/power_sources_d.toml
 	@mkdir -p $(LOGS); status=0; \
 	signoff run $(D_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(D_SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff_d.log || status=1; \
+	$(MAKE) --no-print-directory d-own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of D alone, on the sign-off run's parasitics where it has them
+.PHONY: d-own-checks
+d-own-checks: d-gds
+	@status=0; \
 	for check in $(D_OWN_CHECKS); do \
 	    eval $$check || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
