@@ -63,3 +63,25 @@ stroker-c,synth_cells,91350
 stroker-c,throughput_ratio,0.98
 stroker-c,timed_endpoints,77955
 stroker-c,wire_length_um,8.64478e+06
+stroker-d,bench_arcs_tests_per_cycle,0.8184
+stroker-d,bench_contexts,24
+stroker-d,bench_cycles,68586
+stroker-d,bench_empty_issue_cycles,1153
+stroker-d,bench_multi_run_pieces,590
+stroker-d,bench_tests_per_cycle,0.84
+stroker-d,bench_traffic_end_ns,482503
+stroker-d,bench_traffic_start_ns,1212.7
+stroker-d,cell_area_um2,2.15133e+06
+stroker-d,core_area_um2,5.6021e+06
+stroker-d,die_area_um2,5.74841e+06
+stroker-d,excepted_endpoints,2394
+stroker-d,exceptions,14
+stroker-d,hold_slack_ns,0.048004
+stroker-d,max_delays_ns,7.14
+stroker-d,period_ns,7.14
+stroker-d,power_mw,192.306
+stroker-d,setup_slack_ns,0.270602
+stroker-d,synth_cells,91350
+stroker-d,throughput_ratio,0.98
+stroker-d,timed_endpoints,77065
+stroker-d,wire_length_um,7.21791e+06
