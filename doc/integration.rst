@@ -276,6 +276,59 @@ fast_1p32V_m40C    1.012 ns      0.797 ns          1.135 ns
 typical and fast corners. Balance the top's tree to the C stepping's own
 figures when it replaces A or B, since the port budgets count from the mean.
 
+D derivative at the ports
+-------------------------
+
+The D derivative is the C stepping's function, clocks, timing budgets,
+registers and pin order in a smaller block of 2,730.24 by 2,105.46 um
+(5,748,411 um2), so everything said above of C at its ports holds for D. Its
+pins keep their edges, layers, order and pitches, and move with its macro
+columns (``flow/pin_order_d.tcl``, also written into the hand-off folder as
+``stroker_pin_order.tcl``).
+
+=========  ====================================  =========  ======================
+Edge       Pins                                  Layer      Positions (um)
+=========  ====================================  =========  ======================
+west       ``seg_data[159:0]``, in five          Metal3     738.78 to 1,454.46,
+           groups of 32 beside the intake                   0.84 pitch in a group
+           macros' pin channels
+west       ``seg_valid``, ``seg_ready``          Metal3     1,492.26, 1,493.10
+east       ``out_data[207:0]``, in groups of     Metal3     962.64 to 2,057.58
+           64, 64, 64 and 16 beside the
+           output macros' pin channels
+east       ``out_valid``, ``out_link_up``,       Metal3     2,088.24 to 2,089.92
+           ``out_credit``
+south      ring pins                             Metal2     731.04 to 785.76
+south      ``scan_mode``, ``scan_en``,           Metal2     1,697.76 to 1,722.24,
+           ``scan_in[7:0]``, ``scan_out[7:0]``              1.44 pitch
+north      ``rst_n``, ``clk``                    Metal2     1,364.16, 1,365.12
+=========  ====================================  =========  ======================
+
+The abstract blocks Metal1 to Metal5 over the whole die and TopMetal1 except
+between its supply straps, as for A, B and C. The supply straps keep their
+width and pitch, and the top feeds them in the same way: each net's TopMetal2
+straps 100 um apart across the block, VDD from 25 um above its bottom edge and
+VSS half a pitch above each VDD strap (``signoff/power_sources_d.toml``,
+756 VDD and 762 VSS crossings). At the workload's power the block's own static
+drop is 0.16% (run v1).
+
+The clock insertion, measured by ``make handoff`` in the same way as above on
+the layout of run v1 (final DEF sha256 ``0351c1f8...``), is earlier than C's
+by about 0.13 ns, because the trunk and the H are shorter.
+
+=================  ============  ================  ==============
+Corner             ``clk`` mean  ``clk`` earliest  ``clk`` latest
+=================  ============  ================  ==============
+slow_1p08V_125C    2.125 ns      1.654 ns          2.357 ns
+typ_1p20V_25C      1.376 ns      1.069 ns          1.525 ns
+fast_1p32V_m40C    0.951 ns      0.748 ns          1.062 ns
+=================  ============  ================  ==============
+
+``ring_clk`` has a mean insertion of 0.894, 0.568 and 0.385 ns at the slow,
+typical and fast corners. The views of D passed their check: 782 arcs at each
+corner agreed to 3.5 ps. The workload figures are C's, and D's sign-off run
+read 192.3 mW for them at the typical corner, against C's 207.2 mW.
+
 Workload figures
 ----------------
 
