@@ -471,3 +471,14 @@ row stands beside this table.
      - --
      - 105,758 placed (g)
      - 1.932 (g)
+   * - v1
+     - C stepping's netlist in the D outline, plan g of g4
+     - GDS; sign-off: 29 checks pass and ``record`` wants a row, written by a run with ``--record``; every own check passes
+     - +0.271 (sign-off)
+     - 0
+     - +0.062 (fast)
+     - +0.048 (fast)
+     - 24 tracks over the adjusted capacity after repair
+     - 0 (router, DRC, LVS)
+     - 119,467 placed
+     - 2.151
