@@ -306,8 +306,8 @@ held. The findings are below.
      - None needed. The locked setting is A's own 62,000, and the sign-off
        size check allows 1.5 times the setting, 93,000 logic cells, as review
        item DR-10 states. The specification now says so.
-     - The sign-off command's size check on D's synthesized netlist (C's):
-       88,816 against 93,000.
+     - The sign-off command's size check on D's synthesized netlist (C's)
+       passes: 88,816 logic cells against 93,000 (run v1).
    * - D-2
      - medium
      - D starts at 60.0% utilization, while the floorplan and utilization
@@ -315,7 +315,9 @@ held. The findings are below.
        continuous-integration floorplan check would fail on every landing.
      - Both checks take the target from the outline's plan: 58% to 62% and a
        ceiling of 66% for D, 44% to 48% and 52% for A as before.
-     - ``make d-flow-ci`` and the utilization check of D's sign-off.
+     - ``make d-flow-ci`` passes in continuous integration (commit 384e322),
+       and the utilization check reads 60.02% within 58% to 62% (run v1).
+       Fixed.
    * - D-3
      - medium
      - The channel text gave a single pin edge 41.58 um, which is 122 tracks,
@@ -323,8 +325,10 @@ held. The findings are below.
      - Each stack macro faces a channel of its own of 60.48 um (178 tracks),
        as the floorplan script already placed it. The specification states
        it.
-     - Fixed in the specification. Global route of each trial shows no
-       gcell over capacity inside a stack channel.
+     - Fixed in the specification. On the plan taken, global routing after
+       the tree left 10 gcell edges 1 or 2 tracks over the adjusted capacity
+       at the west mouth of stack macro 1's channel, each with free tracks,
+       and detailed routing had no violation (run v1).
    * - D-4
      - medium
      - The free-row figure (3.51 mm2) was not derived from the keep-outs, and
@@ -333,4 +337,6 @@ held. The findings are below.
      - The free rows and the placed density are measured on the placed
        design (``make layout-figures``) and the target density is judged in
        the floorplan trials.
-     - The trials' table in the record of run g4.
+     - The trials' table in the record of run g4: 55.6% to 55.9% in the
+       trials without empty regions, 57.8% on the plan taken, where 0.58
+       overflowed more than 0.62. Fixed.
