@@ -482,3 +482,14 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 119,467 placed
      - 2.151
+   * - d4
+     - D layout of v1
+     - the kit's extra DRC rules on D's GDS, 862 rules, 3,731 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0 (extra rules)
+     - as v1
+     - as v1
