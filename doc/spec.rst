@@ -820,9 +820,10 @@ stage holds the latest registers to 0.55 ns after that pin.
 Longest routes
 ~~~~~~~~~~~~~~
 
-The longest register-to-macro routes run from the fit loop's decide stage,
-near the stack channels' mouths, to the top output macro's channel: about
-1,300 um north and 600 um east, or 1.9 mm, against about 2.2 mm in A.
-Buffered on Metal4 and Metal5 it costs about 0.8 ns at the slow corner, well
-inside the period after the SRAM's setup. Every SRAM read still lands in a
-register at the pin.
+The decide stage's registers centre at about (1,802, 1,073) um in die
+coordinates (run v1), west of the output column's foot. Its output words run
+about 1,000 um north to the top output macro's channel and its pushes about
+1,000 um south to the lowest stack channel, through the macros' west mouths.
+Buffered on Metal4 and Metal5, 1 mm costs about 0.4 ns at the slow corner,
+well inside the period after the SRAM's setup. Every SRAM read still lands in
+a register at the pin.
