@@ -49,14 +49,17 @@ endef
 
 # Equivalence of a routed database with a placed one, the step that the checker decides where the RTL against the
 # routed netlist stays open. Arguments: placed database, the ECO patches to apply to it, routed database, output
-# folder.
+# folder. EQUIV_NETLISTS_REGISTERS=paired pairs the registers one to one by name instead of searching a relation
+# between them from the reset.
+EQUIV_NETLISTS_REGISTERS ?= free
+EQUIV_NETLISTS_JOB = tools/equiv/$(if $(filter paired,$(EQUIV_NETLISTS_REGISTERS)),netlists_paired,netlists).yaml.in
 define EQUIV_NETLISTS_RECIPE
 @rm -rf $(4) && mkdir -p $(4)/in
 $(call timed,$(notdir $(4))_placed,DB_IN=$(1) NETLIST_OUT=$(4)/in/placed.v $(if $(2),ECO_PATCHES="$(2)") $(PNR_RUN) \
     tools/equiv/netlist.tcl)
 $(call timed,$(notdir $(4))_netlist,DB_IN=$(3) NETLIST_OUT=$(4)/in/net.v $(PNR_RUN) tools/equiv/netlist.tcl)
 @sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(subst $() $(),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))'))|" \
-    -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv/netlists.yaml.in > $(4)/job.yaml
+    -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" $(EQUIV_NETLISTS_JOB) > $(4)/job.yaml
 $(call timed,$(notdir $(4)),(cd "$$(realpath $(4))" && $(EQCHECK) --config job.yaml))
 endef
 
