@@ -606,8 +606,10 @@ D := $(BUILD)/d
 D_LAYOUT := $(D)/layout
 D_SIGNOFF_CONFIG := signoff/stroker_d.toml
 D_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-d
+# The routed netlist is proved against the placed one with the registers paired by name, since a search of a
+# relation between them from the reset ran out of time on D (run v1).
 D_MAKE = $(MAKE) --no-print-directory BUILD=$(D) RTL_FILES="$(C_RTL)" SYNTH_DIR=$(C)/synth SYNTH_TAKEN=1 \
-    FLOORPLAN_PLAN=flow/plan_d.tcl
+    FLOORPLAN_PLAN=flow/plan_d.tcl EQUIV_NETLISTS_REGISTERS=paired
 
 .PHONY: d-place d-flow-ci d-early d-grt d-route d-gds d-equiv d-equiv-routed d-picture d-signoff
 d-place: c-synth
