@@ -493,3 +493,14 @@ row stands beside this table.
      - 0 (extra rules)
      - as v1
      - as v1
+   * - r12
+     - A, B and C as r11, D as v1, commit 384e322
+     - ``make signoff`` with ``--release`` from a clean checkout, release 1.2: A, C and D SIGNOFF PASS, B 30 checks pass and the throughput goal fails, every own check passes; ``make handoff`` views checked for all four
+     - +0.134 (A, B), +0.162 (C), +0.271 (D)
+     - 0
+     - +0.063 (A, B), +0.057 (C), +0.062 (D)
+     - +0.063 (A, B), +0.057 (C), +0.048 (D)
+     - 0 violations
+     - 0 (router, DRC, LVS)
+     - 121,391 (A), 121,509 (B), 122,053 (C), 119,467 (D) placed
+     - 2.171 (A), 2.174 (B), 2.197 (C), 2.151 (D)
