@@ -98,11 +98,12 @@ Hand-off views
 --------------
 
 Each stepping is handed to the top level as a set of views of its routed
-layout. ``make handoff`` writes them for the A, B and C steppings into
-``build/handoff/A``, ``B`` and ``C``. The parasitics are taken from the
-sign-off run of each stepping (``build/signoff/stroker``, ``stroker-b`` and
-``stroker-c``), and only from a run whose inputs list the stepping's final DEF,
-so you must run the sign-off on a layout before its views can be made.
+layout. ``make handoff`` writes them for the A, B and C steppings and the D
+derivative into ``build/handoff/A``, ``B``, ``C`` and ``D``. The parasitics
+are taken from the sign-off run of each (``build/signoff/stroker``,
+``stroker-b``, ``stroker-c`` and ``stroker-d``), and only from a run whose
+inputs list its final DEF, so you must run the sign-off on a layout before its
+views can be made.
 
 ==============================  ===============================================
 File                            Contents
@@ -114,6 +115,7 @@ File                            Contents
 ``stroker_CORNER.spef``         the sign-off parasitics at each corner
 ``stroker_func.sdc``            the functional constraints as read
 ``stroker_shift.sdc``           the scan shift constraints as read
+``stroker_pin_order.tcl``       the pin order that the floorplan placed
 ``check_views.log``             the check of the views against the layout
 ==============================  ===============================================
 
@@ -130,7 +132,8 @@ checks agreed to 0.1 ps and the output delays to 2.9 ps, which comes from the mo
 interpolation between its load points. On the C stepping's layout of run c3,
 with the parasitics of run c4, the same 782 arcs agreed to 0.1 ps and 3.1 ps,
 and again on the views built in the release 1.1 checkout (run r11), where the
-views of all three steppings passed their check.
+views of all three steppings passed their check. In the release 1.2 checkout
+(run r12) the views of all four passed, D's 782 arcs within 3.5 ps.
 
 Using the views
 ---------------
