@@ -591,7 +591,8 @@ C_OWN_CHECKS := \
     '$(C_MAKE) utilization' \
     '$(C_MAKE) check-floorplan' \
     '$(C_MAKE) scan' \
-    '$(C_MAKE) reset-x'
+    '$(C_MAKE) reset-x' \
+    '$(MAKE) --no-print-directory c-workload-sweep'
 c-signoff: c-gds
 	@mkdir -p $(LOGS); status=0; \
 	signoff run $(C_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(C_SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff_c.log || status=1; \
@@ -599,6 +600,18 @@ c-signoff: c-gds
 	    case "$$check" in check-frozen*) check="$(MAKE) --no-print-directory $$check";; esac; \
 	    eval $$check || { echo "make: $$check failed"; status=1; }; \
 	done; exit $$status
+
+# The workload from every start slot of the loop, on the bench that the C sign-off run built. The sign-off run's
+# workload takes one slot of each group of slots that give the same run, and this run takes all 28. The bench fails
+# if a slot gives a ratio under 0.95 or a lower figure than the slots of the sign-off run.
+C_BENCH ?= $(C_SIGNOFF_OUT)/bench/obj/bench
+.PHONY: c-workload-sweep
+c-workload-sweep:
+	@test -x $(C_BENCH) || { echo "make: $(C_BENCH) is missing; run the C sign-off's bench check first"; exit 1; }
+	$(call timed,c_workload_sweep,$(C_BENCH) +test=workload +start_slots=all +period_ns=7.14)
+	@! grep -E 'ERROR|%Error|BENCH FAIL' $(LOGS)/c_workload_sweep.log > /dev/null && \
+	    test "$$(grep -v '^- ' $(LOGS)/c_workload_sweep.log | tail -n 1)" = "BENCH PASS" || \
+	    { echo "make: the workload sweep failed"; exit 1; }
 
 # D derivative: the C stepping's synthesized netlist in the compact outline of flow/plan_d.tcl, built from the
 # floorplan up in a folder of its own. Its RTL, constraints and testbench are C's.
