@@ -135,7 +135,7 @@ rasterizer always sees a path's path end word before any word of a later path
 with the same tag.
 
 The C stepping changes this contract. When a context splits a sub-curve and
-the two-entry hand-off buffer has room, the right half goes to the next free
+the three-entry hand-off buffer has room, the right half goes to the next free
 context instead of onto the context's own stack (Stroker specification, C
 stepping). A piece can then arrive as several runs, from different contexts or
 from one context at different times, interleaved with any other words. The
@@ -281,7 +281,8 @@ Address  Name           Type  Reset    Function
 0x08     CYCLES0..3     RO    0        cycles from the first issue after reset or clear to
  -0x0B                                 the last decision
 0x0C     EMPTY0..3      RO    0        issue cycles of a built context that found its
- -0x0F                                 slot empty and the piece queue empty, up to the
+ -0x0F                                 slot empty, the piece queue empty and, in the C
+                                       stepping, the hand-off buffer empty, up to the
                                        last decision
 =======  =============  ====  =======  ================================================
 
@@ -329,7 +330,8 @@ arrives, so a write made while an exchange is under way has its request rise at
 that edge.
 
 STATUS bit 0 (idle) is set when curve analysis, the piece queue and the loop
-are empty and both buffers are empty.
+are empty and both buffers are empty, and in the C stepping the hand-off buffer
+too.
 
 Resets
 ------
@@ -356,12 +358,13 @@ cut short.
 =================  ==========================================================
 Reset              Effect
 =================  ==========================================================
-``rst_n`` alone    Empties the intake and output buffers, the piece queue and
-                   the loop, frees every context and path tag, clears the
-                   credit counter and the statistics counters, and restarts
-                   tag numbering at 0. The ring keeps forwarding; its registers
-                   keep their values, and a snapshot in flight is dropped with
-                   SNAPSHOT reading 0. The core asks for the control word again.
+``rst_n`` alone    Empties the intake and output buffers, the piece queue, the
+                   loop and the C stepping's hand-off buffer, frees every
+                   context and path tag, clears the credit counter and the
+                   statistics counters, and restarts tag numbering at 0. The
+                   ring keeps forwarding; its registers keep their values, and
+                   a snapshot in flight is dropped with SNAPSHOT reading 0.
+                   The core asks for the control word again.
 ``ring_rst_n``     Resets the ring registers (CONTROL to 0x01) and drops a
 alone              frame in progress and a snapshot in flight, with SNAPSHOT
                    reading 0. No snapshot arrives until SNAPSHOT is written

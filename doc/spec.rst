@@ -226,7 +226,11 @@ pieces at the end leave the loop waiting for curve analysis, and the model's
 schedule estimate falls from 0.960 to 0.926 tests a cycle at 28 contexts.
 
 A throughput ratio of ``tests_per_cycle * 28 / min(contexts, 28)`` of at least
-0.95 is required on this workload. With 24 contexts the testbench measures
+0.95 is required on this workload, from every slot of the loop at which the
+stream can start. With fewer than 28 contexts the schedule depends on that
+slot. The testbench's workload run starts the stream once in each group of
+slots that give the same run and reports the lowest figure, and ``make
+c-workload-sweep`` starts it in all 28 slots. With 24 contexts the testbench measures
 0.8325 tests a cycle, a ratio of 0.971.
 
 Clocks and resets
@@ -281,7 +285,7 @@ Stage  Work                                                        Carried  Own
        midpoints, endpoint output coordinates
 19     control-point select (``ctl_sel``), error base              286      306
 20     midpoint errors, control-point output coordinates           286      272
-21     pass; decide inputs (room, depth limit, stack state)        266      225
+21     pass; decide inputs (output room, depth limit, stack)       266      225
 22     decide                                                      --       480
 23     halves, stack request, output word, piece completion        --       673
 24-27  stack read and capture, pop select, return to issue         --       918
@@ -296,7 +300,10 @@ the three products of the complex product of the conjugate of N0 and N3.
 Endpoints and control points carry a constant offset of half an output LSB,
 which takes the place of the output rounding adders. The decide stage only
 combines bits that stage 21 has registered, so that it keeps its slack reserve
-for the near-parallel test of the first ECO.
+for the near-parallel test of the first ECO. The C stepping's hand-off room is
+the one exception. It is formed at decide from the hand-off buffer's count and
+the hand-off decision of the cycle before, both registers (C stepping,
+Hand-off buffer).
 
 Size
 ----
@@ -514,7 +521,7 @@ change.
 Hand-off buffer
 ~~~~~~~~~~~~~~~
 
-A two-entry hand-off buffer sits beside the decide stage. When a sub-curve is
+A three-entry hand-off buffer sits beside the decide stage. When a sub-curve is
 split and the buffer has room, its right half goes into the buffer instead of
 onto the context's stack, together with its depth, its end normals and the
 path's half-width, tolerance and tag. The context's stack count is then left
@@ -536,8 +543,8 @@ runs instead of open pieces. It is raised by each piece that enters the queue
 and by each hand-off, and lowered by each run that ends. A hand-off and a run
 end both come from the decide stage and never fall in one cycle, so a counter
 can rise by two (a piece and a hand-off under one tag) or fall by one in a
-cycle. The counter is six bits wide. At most 24 runs in contexts, 2 in the
-buffer and 8 in the piece queue can be open at once, 34 in all.
+cycle. The counter is six bits wide. At most 24 runs in contexts, 3 in the
+buffer and 8 in the piece queue can be open at once, 35 in all.
 
 Every sub-curve carries a tail bit, which marks the sub-curves on the right
 edge of their piece. A new piece has it set, a left half clears it, and a right
@@ -605,17 +612,21 @@ halving with a 1,140-bit stack of parts, and the midpoint normal.
 The hand-off buffer touches the loop at stage 0 (a fourth issue source),
 stages 15 to 22 (the half-width carried from stage 16 and the tolerance from
 stage 20 to decide), stage 22 (the room test beside the split) and stage 23
-(the buffer write), and the context table's tag counters. It adds about 690
-flops (two 266-bit entries with the tail bit, 112 carried bits, the tail bit in
-28 stage registers, and the buffer's state) and an estimated 1,500 cells. With two entries the
-all-cubic arc stream rises from 0.745 to 0.970 in the same schedule, because an
-arc's deep right halves no longer wait on its own context. Handing off only the
+(the buffer write), and the context table's tag counters. It adds about 960
+flops (three 266-bit entries with the tail bit, 112 carried bits, the tail bit
+in 28 stage registers, and the buffer's state). With two entries the all-cubic
+arc stream rises from 0.745 to 0.970 in the same schedule, because an arc's
+deep right halves no longer wait on its own context. Handing off only the
 splits of near-parallel sub-curves reaches the same ratio on the workload but
-leaves the arcs at 0.745. The C stepping takes the hand-off buffer with two
-entries for every split. One entry misses 0.95 on the schedule. A second gains
-0.051 for about 270 flops, while two more would gain only 0.009 for about 530.
-Handing off every split also lifts the arcs, at the same cost as handing off
-near-parallel splits alone.
+leaves the arcs at 0.745, so every split is handed off.
+
+The schedule starts the workload at one slot of the loop. In the RTL the ratio
+also depends on the slot at which the stream starts, because slots 24 to 27
+are never loaded, and the buffer's occupancy, and with it the right halves
+that find room, follows the start. Over the 28 start slots the testbench's
+workload run measures 0.938 to 0.984 with two entries and 0.973 to 0.993 with
+three (run c7). The C stepping therefore takes three entries, about 270 flops
+more than two. One entry misses 0.95 on the schedule already.
 
 Decide reserve
 ~~~~~~~~~~~~~~
