@@ -133,6 +133,9 @@ proc add_spare_island {name pattern clock_port flops {group_name ""}} {
 # Put each register that captures an SRAM output in front of the pin that drives it, 4 um into the macro's channel.
 # The read access takes 5.2 to 5.4 ns of the 7.14 ns period, so no wire of length may follow it; the placer had
 # left 228 of these registers up to 1 mm from their pins (run r3).
+# Where the plan asks, follow inverters as well, since timing-driven placement can put a buffer and an inverter pair on
+# such a net, which hid 35 capture registers of the D outline from the search (run v2).
+set through_inverters [expr {[info exists plan_capture_inverters] && $plan_capture_inverters}]
 set captures 0
 foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
@@ -154,6 +157,10 @@ foreach macro [[ord::get_db_block] getInsts] {
                     if {[string match sg13g2_buf_* $master] && [[$load getMTerm] getName] eq "A"} {
                         lappend cells $cell
                         lappend next [[$cell findITerm X] getNet]
+                    } elseif {$through_inverters && [string match sg13g2_inv_* $master] &&
+                              [[$load getMTerm] getName] eq "A"} {
+                        lappend cells $cell
+                        lappend next [[$cell findITerm Y] getNet]
                     } elseif {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* $master]} {
                         lappend cells $cell
                         incr captures

@@ -43,3 +43,8 @@ set plan_pin_order flow/pin_order_d.tcl
 # Place the cells at a target density of 0.62. Placed and repaired, they fill 57.8% of the rows outside the channels
 # and empty regions, and a target of 0.58 overflowed more (run g4).
 set plan_density 0.62
+
+# Follow inverter pairs as well as buffers from an SRAM output to its capture register. The stack column stands far
+# from the loop that reads it, and a capture register left behind an inverter pair put a stack macro's output net
+# over its capacitance limit at sign-off (run v2).
+set plan_capture_inverters 1
