@@ -71,8 +71,8 @@ First review
        it, and snapshots and clears are placed at adjacent edges around one
        overflow. On the C RTL the same run also places one overflow at each
        of the 7 ``clk`` edges of a ring period, read back from the edge at
-       which its word leaves, and runs two overflows 14 and 15 edges apart.
-       The flag reads 1 and then 0 after each clear (run c5). Pairs 1 to 7
+       which its word leaves, and runs two overflows 8 and 9 edges apart.
+       The flag reads 1 and then 0 after each clear (runs c5 and c7). Pairs 1 to 7
        edges apart could not be made through the ports, so that part stays
        open.
    * - DR-6
@@ -262,9 +262,10 @@ option figures.
      - The plan called two entries the only option that reaches 0.95, while
        its own table shows four entries (0.994) and near-parallel hand-off
        (0.986) above it.
-     - The reason is stated: one entry misses 0.95, a second gains 0.051 for
-       about 270 flops, two more gain 0.009 for about 530.
-     - Fixed in the specification (run m1).
+     - The reason is stated: one entry misses 0.95 on the schedule, and two
+       miss it on the RTL from some slots of the loop at which the workload
+       starts, which three do not (review item T-4).
+     - Fixed in the specification (runs m1 and c7).
    * - C-5
      - low
      - In the one-entry row, tests plus empty issues (60,584) exceed the
@@ -340,3 +341,73 @@ held. The findings are below.
      - The trials' table in the record of run g4: 55.6% to 55.9% in the
        trials without empty regions, 57.8% on the plan taken, where 0.58
        overflowed more than 0.62. Fixed.
+
+Three-entry hand-off buffer review
+----------------------------------
+
+The C stepping's hand-off buffer was raised from two entries to three, because
+with two the workload's ratio fell below 0.95 from some start slots. The
+change (Stroker specification, C stepping) was reviewed against the
+requirements, the specification and the interface document alone, by working
+the room test, the order of entries, the tag counter, the idle status, a core
+reset with entries held, a replay, the ratio claims, the size against both
+outlines and the decide reserve through concrete cases. The room test as
+specified was enumerated over every count, pending hand-off, take and split,
+and never overfills the buffer. The tag counter stays within 0 and 35 on six
+bits. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - T-1
+     - medium
+     - The D outline is derived from C's scan netlist at 60%. Derived again
+       from the three-entry netlist (about 20,000 um2 more cells) it rounds
+       to 5,641 sites by 551 rows, a die of 5,786,294 um2, over D's limit
+       of 5,760,000 um2.
+     - D keeps its outline of 5,624 sites by 549 rows, and its starting
+       utilization rises. The specification says so.
+     - D's utilization check reads @D_UTIL@ within 58% to 62%, and the die
+       area goal passes at 5,748,411 um2 (run v2). Fixed.
+   * - T-2
+     - medium
+     - The loop stages table listed "room" among the inputs registered at
+       stage 21 and said that decide combines only stage-21 bits. A room bit
+       registered a cycle early and counting held entries plus one pending
+       hand-off lets four splits in four cycles write a fourth entry.
+     - The table names the output buffer's room at stage 21, and the text
+       names the hand-off room as the one decide input formed at stage 22,
+       from the buffer's count and the hand-off decided in the cycle before.
+     - Fixed in the specification. The handoff run's refusal trials fill the
+       buffer and pass on the three-entry RTL, and fail with the room test
+       always true or without its cycle-before term (run c7). Fixed.
+   * - T-3
+     - low
+     - EMPTY was defined by an empty slot and an empty piece queue, which
+       counts a cycle in which a free context takes a hand-off entry. The
+       core reset row and the idle bit did not name the hand-off buffer.
+     - EMPTY, STATUS bit 0 and the core reset row name the hand-off buffer
+       (Stroker interface, Registers and Resets).
+     - Fixed in the interface document. The workload run checks that TESTS
+       plus EMPTY fit the loaded slots of each start's window and passes
+       (runs c7 and c8). Fixed.
+   * - T-4
+     - low
+     - The workload requirement gave one ratio without saying from which
+       start slot, while the ratio moves by 0.046 with the slot for two
+       entries, so a run from one slot can pass a design that fails from
+       another.
+     - The specification requires the ratio from every slot at which the
+       stream can start, and the testbench's workload run reports the
+       lowest over one slot of each group of equal slots, with all 28 in
+       ``make c-workload-sweep``.
+     - The workload run passes with 0.9728 at its lowest slot on the
+       three-entry RTL and fails on the two-entry RTL with 0.9375 (run c7).
+       Fixed.
+
