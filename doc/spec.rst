@@ -443,7 +443,13 @@ from its buffer's output to that buffer's input, one gate at a time, while any
 register ends more than 0.55 ns after the earliest macro clock pin. Arrivals
 are read on the global routes, and a move is undone unless its registers end
 earlier with no other register later than before. The trunk, the H-tree and
-the ECO stages' tree are left as they are.
+the ECO stages' tree are left as they are. For the C stepping and the D
+derivative the stage then delays the earliest macro's clock pins, each with a
+buffer 6 um in front of the pin, a macro at a time, while the latest gated
+register still ends more than the budget after the earliest macro clock pin.
+The budget is 0.50 ns for C, whose ungated registers at the decide island end
+about 0.07 ns after the latest gated ones, and 0.55 ns for D. The timing repair
+that follows mends hold at the delayed macros' inputs.
 
 ``ring_clk`` enters on the south edge, and the tree builder gives it a tree of
 its own. The insertion and skew of ``clk`` are measured by ``make
@@ -826,7 +832,8 @@ also built: its skew on the router's extraction was 0.548 ns against 0.477 ns,
 so the widest H is kept. The macro clock pins reach their tap through no clock
 gate, so they arrive about 0.35 ns before the registers, and the skew is
 measured from the earliest of them. The late-branch step of the timing ECO
-stage holds the latest registers to 0.55 ns after that pin.
+stage holds the latest registers to 0.55 ns after that pin, delaying the
+earliest macros' clock pins where moving gates no longer helps.
 
 Longest routes
 ~~~~~~~~~~~~~~

@@ -146,6 +146,69 @@ while {$last - $earliest > $late_budget && $tried < 48} {
 puts [format "timing_eco: %d clock pins moved up, latest register %.3f ns, %.3f ns after the earliest macro clock pin" \
     $moves $last [expr {$last - $earliest}]]
 
+# Where the stepping asks, delay the earliest macro's clock pins with a buffer beside the macro while the latest
+# register still ends more than the budget after them. On the three-entry netlists the latest registers ended 0.619 ns
+# (C) and 0.636 ns (D) after the earliest macro clock pin at sign-off, where no gate move helped any more (runs c8 and
+# v2). Each macro is delayed once, and the timing repair that follows mends hold at its inputs.
+proc macro_clock_pins {cell} {
+    get_pins -of_objects $cell -filter "name == A_CLK || name == B_CLK"
+}
+if {[info exists ::env(CLOCK_MACRO_DELAY)] && $::env(CLOCK_MACRO_DELAY)} {
+    set delayed {}
+    while {$last - $earliest > $late_budget && [llength $delayed] < 16} {
+        set first {}
+        set first_time 1e9
+        foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+            if {[get_full_name $cell] in $delayed} continue
+            foreach pin [macro_clock_pins $cell] {
+                if {[late_arrival $pin] < $first_time} {
+                    set first_time [late_arrival $pin]
+                    set first $cell
+                }
+            }
+        }
+        if {![llength $first]} break
+        set name [get_full_name $first]
+        lappend delayed $name
+
+        # Put a buffer 6 um in front of each clock pin, in the macro's channel, since the tree can feed the two ports
+        # of a two-port macro from different leaves
+        set macro [$block findInst $name]
+        global_route -start_incremental
+        foreach pin [macro_clock_pins $first] {
+            set iterm [$macro findITerm [get_property $pin lib_pin_name]]
+            set box [$iterm getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            if {[$macro getOrient] eq "R0"} {
+                set y [expr {[ord::dbu_to_microns [$box yMin]] - 6.0}]
+            } else {
+                set y [expr {[ord::dbu_to_microns [$box yMax]] + 6.0}]
+            }
+            set net [$iterm getNet]
+            set label [regsub -all {[^A-Za-z0-9]+} $name _]_[get_property $pin lib_pin_name]
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list $x $y] -buffer_name ${label}_delay \
+                -net_name ${label}_delayed
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        incr tried
+
+        set earliest {}
+        foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+            foreach pin [macro_clock_pins $cell] {
+                lappend earliest [late_arrival $pin]
+            }
+        }
+        set earliest [tcl::mathfunc::min {*}$earliest]
+        puts [format "timing_eco: clock of %s delayed from %.3f ns, earliest macro clock pin %.3f ns, latest register %.3f ns after it" \
+            $name $first_time $earliest [expr {$last - $earliest}]]
+    }
+}
+
 # Route the changed clock nets
 if {$tried} {
     detailed_route -output_drc $reports/5_3_eco_tree_drc.rpt -verbose 1
