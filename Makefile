@@ -568,7 +568,7 @@ C_CLOCK_LATE_BUDGET := 0.50
 C_MAKE = $(MAKE) --no-print-directory BUILD=$(C) RTL_FILES="$(C_RTL)" CLOCK_LATE_BUDGET=$(C_CLOCK_LATE_BUDGET) \
     CLOCK_MACRO_DELAY=1
 
-.PHONY: c-sources c-synth c-place c-gds c-signoff
+.PHONY: c-sources c-synth c-place c-gds c-picture c-signoff
 c-sources: $(C_SOURCES)/applied
 
 $(C_SOURCES)/applied: $(B)/eco2/applied $(C_RTL_PATCH) $(wildcard $(C_TB_PATCH))
@@ -585,6 +585,9 @@ c-place: c-sources
 
 c-gds: c-sources
 	@$(C_MAKE) gds
+
+c-picture: c-gds
+	@$(C_MAKE) picture
 
 # Sign-off of the C stepping: the whole configuration on its own layout, then the project's own checks on its
 # databases, netlist and RTL, and its macros and grid against the A stepping's. Each check stands in single quotes,
