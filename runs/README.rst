@@ -504,3 +504,36 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 121,391 (A), 121,509 (B), 122,053 (C), 119,467 (D) placed
      - 2.171 (A), 2.174 (B), 2.197 (C), 2.151 (D)
+   * - c7
+     - C stepping with two entries (release 1.2) and with three
+     - RTL testbench: the workload from all 28 start slots, twelve runs on three entries
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - c8
+     - C stepping with three hand-off entries, commit 158d90c
+     - GDS; sign-off with ``--record``: 29 checks pass; every own check passes (clock skew after the macro clock delay)
+     - +0.129 (sign-off)
+     - 0
+     - +0.037 (fast)
+     - +0.037 (fast)
+     - 35 tracks over the adjusted capacity after repair
+     - 0 (router, DRC, LVS)
+     - 124,032 placed
+     - 2.231
+   * - v2
+     - C's three-entry netlist in the D outline, commit 158d90c
+     - GDS; sign-off with ``--record``: 29 checks pass; own checks pass but the placed netlist's proof, still running when this row was written
+     - +0.229 (sign-off)
+     - 0
+     - +0.045 (fast)
+     - +0.045 (fast)
+     - 39 tracks over the adjusted capacity after repair
+     - 0 (router, DRC, LVS)
+     - 119,314 placed
+     - 2.177

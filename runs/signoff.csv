@@ -41,47 +41,47 @@ stroker-b,synth_cells,89914
 stroker-b,throughput_ratio,0.620317
 stroker-b,timed_endpoints,75191
 stroker-b,wire_length_um,8.34255e+06
-stroker-c,bench_arcs_tests_per_cycle,0.8184
+stroker-c,bench_arcs_tests_per_cycle,0.8397
 stroker-c,bench_contexts,24
-stroker-c,bench_cycles,68586
-stroker-c,bench_empty_issue_cycles,1153
-stroker-c,bench_multi_run_pieces,590
-stroker-c,bench_tests_per_cycle,0.84
-stroker-c,bench_traffic_end_ns,482503
-stroker-c,bench_traffic_start_ns,1212.7
-stroker-c,cell_area_um2,2.19748e+06
+stroker-c,bench_cycles,747401
+stroker-c,bench_empty_issue_cycles,1577
+stroker-c,bench_multi_run_pieces,626
+stroker-c,bench_tests_per_cycle,0.8339
+stroker-c,bench_traffic_end_ns,1.94323e+06
+stroker-c,bench_traffic_start_ns,1.4584e+06
+stroker-c,cell_area_um2,2.23118e+06
 stroker-c,core_area_um2,7.18891e+06
 stroker-c,die_area_um2,7.35453e+06
-stroker-c,excepted_endpoints,2446
+stroker-c,excepted_endpoints,2498
 stroker-c,exceptions,14
-stroker-c,hold_slack_ns,0.056808
+stroker-c,hold_slack_ns,0.037379
 stroker-c,max_delays_ns,7.14
 stroker-c,period_ns,7.14
-stroker-c,power_mw,207.225
-stroker-c,setup_slack_ns,0.162106
-stroker-c,synth_cells,91350
-stroker-c,throughput_ratio,0.98
-stroker-c,timed_endpoints,77955
-stroker-c,wire_length_um,8.64478e+06
-stroker-d,bench_arcs_tests_per_cycle,0.8184
+stroker-c,power_mw,207.822
+stroker-c,setup_slack_ns,0.128876
+stroker-c,synth_cells,91863
+stroker-c,throughput_ratio,0.972883
+stroker-c,timed_endpoints,79229
+stroker-c,wire_length_um,8.79088e+06
+stroker-d,bench_arcs_tests_per_cycle,0.8397
 stroker-d,bench_contexts,24
-stroker-d,bench_cycles,68586
-stroker-d,bench_empty_issue_cycles,1153
-stroker-d,bench_multi_run_pieces,590
-stroker-d,bench_tests_per_cycle,0.84
-stroker-d,bench_traffic_end_ns,482503
-stroker-d,bench_traffic_start_ns,1212.7
-stroker-d,cell_area_um2,2.15133e+06
+stroker-d,bench_cycles,747401
+stroker-d,bench_empty_issue_cycles,1577
+stroker-d,bench_multi_run_pieces,626
+stroker-d,bench_tests_per_cycle,0.8339
+stroker-d,bench_traffic_end_ns,1.94323e+06
+stroker-d,bench_traffic_start_ns,1.4584e+06
+stroker-d,cell_area_um2,2.17653e+06
 stroker-d,core_area_um2,5.6021e+06
 stroker-d,die_area_um2,5.74841e+06
-stroker-d,excepted_endpoints,2394
+stroker-d,excepted_endpoints,2462
 stroker-d,exceptions,14
-stroker-d,hold_slack_ns,0.048004
+stroker-d,hold_slack_ns,0.044784
 stroker-d,max_delays_ns,7.14
 stroker-d,period_ns,7.14
-stroker-d,power_mw,192.306
-stroker-d,setup_slack_ns,0.270602
-stroker-d,synth_cells,91350
-stroker-d,throughput_ratio,0.98
-stroker-d,timed_endpoints,77065
-stroker-d,wire_length_um,7.21791e+06
+stroker-d,power_mw,195.814
+stroker-d,setup_slack_ns,0.228513
+stroker-d,synth_cells,91863
+stroker-d,throughput_ratio,0.972883
+stroker-d,timed_endpoints,78371
+stroker-d,wire_length_um,7.43117e+06

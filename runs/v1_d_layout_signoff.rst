@@ -80,7 +80,7 @@ D against C
 -----------
 
 C's figures are from run r11, D's from this run. The placed design by unit
-is ``d_floorplan_units.png`` and the routed layout ``v1_d_final.png``. Placed density is the cell
+is ``v1_d_floorplan_units.png`` and the routed layout ``v1_d_final.png``. Placed density is the cell
 area after placement and repair over the rows outside the channels and the
 empty regions (``make layout-figures``). Repair buffers count the buffers and
 delay cells of the final layout beyond those of the synthesized netlist, the
