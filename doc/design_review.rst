@@ -373,7 +373,7 @@ bits. The findings are below.
        of 5,760,000 um2.
      - D keeps its outline of 5,624 sites by 549 rows, and its starting
        utilization rises. The specification says so.
-     - D's utilization check reads @D_UTIL@ within 58% to 62%, and the die
+     - D's utilization check reads 60.34% within 58% to 62%, and the die
        area goal passes at 5,748,411 um2 (run v2). Fixed.
    * - T-2
      - medium

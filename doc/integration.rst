@@ -129,11 +129,9 @@ same derates and an output load of 0.05 pF. Every input's setup and hold
 requirement and every output's latest and earliest delay must then agree to
 5 ps. On the A stepping of run r10, 782 arcs were compared at each corner. The
 checks agreed to 0.1 ps and the output delays to 2.9 ps, which comes from the model's
-interpolation between its load points. On the C stepping's layout of run c3,
-with the parasitics of run c4, the same 782 arcs agreed to 0.1 ps and 3.1 ps,
-and again on the views built in the release 1.1 checkout (run r11), where the
-views of all three steppings passed their check. In the release 1.2 checkout
-(run r12) the views of all four passed, D's 782 arcs within 3.5 ps.
+interpolation between its load points. On the C stepping's layout of run c8,
+with its parasitics, the same 782 arcs agreed to 0.1 ps and 3.7 ps, and on
+D's of run v2 to 0.1 ps and 2.9 ps.
 
 Using the views
 ---------------
@@ -259,23 +257,26 @@ order of arrival or by their context. A rasterizer built this way also serves
 the A and B steppings.
 
 The C stepping sends B's words at A's rate. The gauge workload's 28,642 words
-leave over 481.3 us, against 760.2 us in the B stepping (Workload figures,
-below), so the rasterizer must take about 1.6 times B's word rate on straight
-outlines.
+leave over 484.8 us from the slowest start, against 760.2 us in the B stepping
+(Workload figures, below), so the rasterizer must take about 1.6 times B's
+word rate on straight outlines.
 
-Its clock tree was built by the A stepping's scripts on its own netlist. The
-insertion, measured by ``make handoff`` in the same way as above, is later
-than A's by up to 78 ps at the slow corner.
+Its clock tree was built by the A stepping's scripts on its own netlist, with
+four output macros' clock pins delayed by a buffer each (Stroker
+specification, Clock structure). The insertion, measured by ``make handoff``
+in the same way as above on the layout of run c8 (final DEF sha256
+``2366b96a...``), is later than A's by 49 ps on average and by up to 101 ps
+at the slow corner.
 
 =================  ============  ================  ==============
 Corner             ``clk`` mean  ``clk`` earliest  ``clk`` latest
 =================  ============  ================  ==============
-slow_1p08V_125C    2.255 ns      1.768 ns          2.541 ns
-typ_1p20V_25C      1.466 ns      1.146 ns          1.628 ns
-fast_1p32V_m40C    1.012 ns      0.797 ns          1.135 ns
+slow_1p08V_125C    2.263 ns      1.850 ns          2.564 ns
+typ_1p20V_25C      1.478 ns      1.197 ns          1.668 ns
+fast_1p32V_m40C    1.024 ns      0.824 ns          1.151 ns
 =================  ============  ================  ==============
 
-``ring_clk`` has a mean insertion of 0.750, 0.482 and 0.329 ns at the slow,
+``ring_clk`` has a mean insertion of 0.787, 0.506 and 0.346 ns at the slow,
 typical and fast corners. Balance the top's tree to the C stepping's own
 figures when it replaces A or B, since the port budgets count from the mean.
 
@@ -313,41 +314,42 @@ width and pitch, and the top feeds them in the same way: each net's TopMetal2
 straps 100 um apart across the block, VDD from 25 um above its bottom edge and
 VSS half a pitch above each VDD strap (``signoff/power_sources_d.toml``,
 756 VDD and 762 VSS crossings). At the workload's power the block's own static
-drop is 0.16% (run v1).
+drop is 0.12% (run v2).
 
 The clock insertion, measured by ``make handoff`` in the same way as above on
-the layout of run v1 (final DEF sha256 ``0351c1f8...``), is earlier than C's
-by about 0.13 ns, because the trunk and the H are shorter.
+the layout of run v2 (final DEF sha256 ``c00c1de0...``), is earlier than C's
+by about 0.11 ns, because the trunk and the H are shorter. Two macros' clock
+pins are delayed by a buffer each, as in C.
 
 =================  ============  ================  ==============
 Corner             ``clk`` mean  ``clk`` earliest  ``clk`` latest
 =================  ============  ================  ==============
-slow_1p08V_125C    2.125 ns      1.654 ns          2.357 ns
-typ_1p20V_25C      1.376 ns      1.069 ns          1.525 ns
-fast_1p32V_m40C    0.951 ns      0.748 ns          1.062 ns
+slow_1p08V_125C    2.150 ns      1.665 ns          2.407 ns
+typ_1p20V_25C      1.385 ns      1.076 ns          1.565 ns
+fast_1p32V_m40C    0.951 ns      0.747 ns          1.098 ns
 =================  ============  ================  ==============
 
-``ring_clk`` has a mean insertion of 0.894, 0.568 and 0.385 ns at the slow,
-typical and fast corners. The views of D passed their check: 782 arcs at each
-corner agreed to 3.5 ps. The workload figures are C's, and D's sign-off run
-read 192.3 mW for them at the typical corner, against C's 207.2 mW.
+``ring_clk`` has a mean insertion of 1.129, 0.719 and 0.492 ns at the slow,
+typical and fast corners. The workload figures are C's, and D's sign-off run
+read 195.8 mW for them at the typical corner, against C's 207.8 mW.
 
 Workload figures
 ----------------
 
 These figures were read from the workload run of each stepping's testbench
-(run w1), with a rasterizer that frees one word every cycle, and the power from
-each stepping's sign-off run on that run's activity at the typical corner
-(runs r10 and c4). The time runs from the first intake word to the arrival of
-the last output word, at 140 MHz.
+(run w1 for A and B, run c8 for C), with a rasterizer that frees one word
+every cycle, and the power from each stepping's sign-off run on that run's
+activity at the typical corner (runs r10 and c8). C's figures are those of the
+start slot with the lowest rate. The time runs from the first intake word to
+the arrival of the last output word, at 140 MHz.
 
 =================================  ============  ============  ============
 Figure                             A             B             C
 =================================  ============  ============  ============
 output words                       10,498        28,642        28,642
 tests                              20,293        56,581        56,581
-cycles, first issue to decision    24,376        106,420       67,358
-time, first intake to last word    174.4 us      760.2 us      481.3 us
-tests a cycle                      0.8325        0.5317        0.8400
-power, typical corner              210.5 mW      147.9 mW      207.2 mW
+cycles, first issue to decision    24,376        106,420       67,854
+time, first intake to last word    174.4 us      760.2 us      484.8 us
+tests a cycle                      0.8325        0.5317        0.8339
+power, typical corner              210.5 mW      147.9 mW      207.8 mW
 =================================  ============  ============  ============

@@ -646,29 +646,28 @@ Size and results
 ~~~~~~~~~~~~~~~~
 
 The C stepping is synthesized from its own RTL and laid out from the floorplan
-up on the A stepping's die, with A's macros, pins, grid and clock structure
-(run c3). Its first sign-off run (run c4) gave these figures, and the release
-1.1 run (run r11) gave the same on the same final DEF.
+up on the A stepping's die, with A's macros, pins, grid and clock structure.
+Its sign-off run with three hand-off entries (run c8) gave these figures.
 
 =====================================  ==============  ===============
-Figure                                 A (run r10)     C (run c4)
+Figure                                 A (run r10)     C (run c8)
 =====================================  ==============  ===============
-cells after synthesis                  89,591          91,350
-logic cells (sign-off count)           86,978          88,816
-starting utilization                   46.0%           46.77%
-decide and control-point slack, slow   2.516 ns        3.072 ns
-clock insertion, skew, slow            2.521, 0.525    2.599, 0.587 ns
-throughput ratio, workload             0.971           0.980
-power at the workload, typical         210.5 mW        207.2 mW
+cells after synthesis                  89,591          91,863
+logic cells (sign-off count)           86,978          89,266
+starting utilization                   46.0%           47.02%
+decide and control-point slack, slow   2.516 ns        2.742 ns
+clock insertion, skew, slow            2.521, 0.525    2.621, 0.518 ns
+throughput ratio, workload             0.971           0.973, lowest
+                                                       start slot
+power at the workload, typical         210.5 mW        207.8 mW
 =====================================  ==============  ===============
 
-Against the B stepping's synthesis the buffer adds 1,436 cells, close to the
-1,500 estimated above. Most of them are in ``fit_loop``, which grows from
-53,788 to 55,743 cells and from 9,834 to 10,553 flops over the count of the
-RTL freeze. The worst decide-stage register is the hand-off decision
-(``decide_handoff``), with 3.072 ns of setup slack against the 0.5 ns kept for
-the C stepping's own ECOs. The C stepping's die and floorplan are the A
-stepping's, so its starting utilization rises to 46.77%, inside the
+Against the B stepping's synthesis the buffer adds 1,949 cells. Most of them
+are in ``fit_loop``, which grows from 53,788 to 56,179 cells and from 9,834 to
+10,822 flops over the count of the RTL freeze. The worst decide-stage register
+is ``decide_stack_address``, with 2.742 ns of setup slack against the 0.5 ns
+kept for the C stepping's own ECOs. The C stepping's die and floorplan are the
+A stepping's, so its starting utilization rises to 47.02%, inside the
 floorplan check's limits of 44% to 48%.
 
 D derivative
@@ -680,7 +679,7 @@ modes and timing targets are those of the C stepping. Only the die, the
 positions of the macros and pins, and the placement density change. Its
 sign-off limits are the A stepping's, with a die area of at most
 5,760,000 um2. The size setting of 62,000 cells is A's, and the sign-off size
-check allows 1.5 times it, 93,000 logic cells, against C's 88,816.
+check allows 1.5 times it, 93,000 logic cells, against C's 89,266.
 
 Outline
 ~~~~~~~
@@ -691,7 +690,10 @@ section derives A's. Its cells take 1,834,571 um2 and the macros 1,527,922 um2
 5.604 mm2, which at 1.3 to 1 is 2,699.1 by 2,076.3 um. Rounded to 5,624 sites
 by 549 rows, the core is 60.0% full at 1.301 to 1. The margin of 32 sites and
 4 rows for the pins is kept. The utilization check holds D to 58% to 62%, and
-the floorplan check to a ceiling of 66% on the placed design.
+the floorplan check to a ceiling of 66% on the placed design. The outline stays
+as derived for the three-entry netlist, whose cells take 1,852,346 um2 (run
+c8), so D starts at 60.34%. Derived again from that netlist, the outline would
+round to 5,641 sites by 551 rows and break the die area limit.
 
 ============================  ==========================  =======================
 Item                          D                           A and C
@@ -699,7 +701,7 @@ Item                          D                           A and C
 core                          2,699.52 x 2,075.22 um      3,057.60 x 2,351.16 um
 die                           2,730.24 x 2,105.46 um      3,088.32 x 2,381.40 um
 ``die_area_um2``              5,748,411                   7,354,525
-starting utilization          60.0%                       46.0% (A), 46.8% (C)
+starting utilization          60.34%                      46.0% (A), 47.02% (C)
 ============================  ==========================  =======================
 
 Macro plan
@@ -826,7 +828,8 @@ of the centre. The widest H whose buffers stand 20 um clear of the macros is
 coordinates) stand 24 um east of the intake column. Its east taps at x
 1,898 um stand in front of the output column and over the stack column's west
 end, and the south-east tap falls in the mouth of stack macro 3's channel,
-between macros 2 and 3, where it routed without a violation (run v1). An H set
+between macros 2 and 3, where it routed without a violation (runs v1 and
+v2). An H set
 at 495 by 526 um, with every tap outside the macros' rows and channels, was
 also built: its skew on the router's extraction was 0.548 ns against 0.477 ns,
 so the widest H is kept. The macro clock pins reach their tap through no clock
@@ -838,8 +841,8 @@ earliest macros' clock pins where moving gates no longer helps.
 Longest routes
 ~~~~~~~~~~~~~~
 
-The decide stage's registers centre at about (1,802, 1,073) um in die
-coordinates (run v1), west of the output column's foot. Its output words run
+The decide stage's registers centre at about (1,747, 1,094) um in die
+coordinates (run v2), west of the output column's foot. Its output words run
 about 1,000 um north to the top output macro's channel and its pushes about
 1,000 um south to the lowest stack channel, through the macros' west mouths.
 Buffered on Metal4 and Metal5, 1 mm costs about 0.4 ns at the slow corner,
