@@ -182,11 +182,12 @@ eco: $(LAYOUT)/5_3_eco.odb
 
 $(STAMPS)/eco.sig: $(LAYOUT)/5_2_route.odb FORCE
 	$(call sign,$< flow/timing_eco.tcl flow/late_branches.tcl $(LAYOUT_INPUTS),$(PNR_RUN) threads $(THREADS) \
-	    late budget $(CLOCK_LATE_BUDGET)$(if $(CLOCK_MACRO_DELAY), macro delay))
+	    late budget $(CLOCK_LATE_BUDGET)$(if $(CLOCK_MACRO_DELAY), macro delay)$(if $(PORT_BUFFER_LOADS), port loads))
 
 $(LAYOUT)/5_3_eco.odb: $(STAMPS)/eco.sig
 	$(call timed,5_3_eco,DB_IN=$(LAYOUT)/5_2_route.odb DB_OUT=$@ DEF_OUT=$(@:.odb=.def) \
 	    CLOCK_LATE_BUDGET=$(CLOCK_LATE_BUDGET) $(if $(CLOCK_MACRO_DELAY),CLOCK_MACRO_DELAY=$(CLOCK_MACRO_DELAY)) \
+	    $(if $(PORT_BUFFER_LOADS),PORT_BUFFER_LOADS=$(PORT_BUFFER_LOADS)) \
 	    $(PNR_RUN) flow/timing_eco.tcl)
 
 # Final views: extracted parasitics, netlist and DEF
@@ -630,6 +631,7 @@ D_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)-d
 # The routed netlist is proved against the placed one with the registers paired by name, since a search of a
 # relation between them from the reset ran out of time on D (run v1).
 D_MAKE = $(MAKE) --no-print-directory BUILD=$(D) RTL_FILES="$(C_RTL)" SYNTH_DIR=$(C)/synth SYNTH_TAKEN=1 CLOCK_MACRO_DELAY=1 \
+    PORT_BUFFER_LOADS=1 \
     FLOORPLAN_PLAN=flow/plan_d.tcl EQUIV_NETLISTS_REGISTERS=paired
 
 .PHONY: d-place d-flow-ci d-early d-grt d-route d-gds d-equiv d-equiv-routed d-picture d-signoff

@@ -12,6 +12,48 @@ set_propagated_clock [all_clocks]
 
 remove_fillers
 
+# Where the stepping asks, put every logic load of an input port's net behind the port's buffer, since the port must
+# meet a buffer before any logic. The tree stage's repair had joined a reset synchronizer's first stage to ring_rst_n
+# beside its buffer on D (run r13). Clock and scan ports and antenna diodes are left where they are.
+set port_loads 0
+set ports {}
+if {[info exists ::env(PORT_BUFFER_LOADS)] && $::env(PORT_BUFFER_LOADS)} {
+    set ports [[ord::get_db_block] getBTerms]
+}
+foreach bterm $ports {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[string match scan_* [$bterm getName]]} continue
+    set buffers {}
+    set others {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $master] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend buffers $iterm
+        } elseif {![string match sg13g2_antenna* $master]} {
+            lappend others $iterm
+        }
+    }
+    if {[llength $buffers] != 1 || ![llength $others]} continue
+    set buffered [[[[lindex $buffers 0] getInst] findITerm X] getNet]
+    global_route -start_incremental
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $buffered
+        puts "timing_eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved behind the buffer of [$bterm getName]"
+        incr port_loads
+    }
+    foreach changed [list $net $buffered] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+    }
+    global_route -end_incremental
+}
+if {$port_loads} {
+    detailed_route -output_drc $reports/5_3_eco_port_drc.rpt -verbose 1
+}
+
 # Move the clock pins of late gated branches up the tree. The ECO stages leave this out, since they keep the tree.
 if {[info exists ::env(CLOCK_LATE_BUDGET)]} {
     source flow/late_branches.tcl
