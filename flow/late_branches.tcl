@@ -126,20 +126,29 @@ while {$last - $earliest > $late_budget && $tried < 48} {
         break
     }
 
+    # Count the pins of the net above, since a net that already drives eight, the kit's fanout limit, takes no more.
+    # On C a kept move had given a leaf nine (run r13).
+    set loads 0
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+
     # Move the pin, and undo the move unless the latest register ends earlier
     incr tried
     move_clock_pin $clock_pin [[$buffer findITerm A] getNet]
     lassign [arrivals_below [[$gate findITerm GCLK] getNet]] moved_first moved_last
     lassign [latest_gate $gates] next_gate next_first next_last
-    if {$moved_last < $last - 0.02 && $next_last <= $last && $moved_first >= $earliest} {
+    if {$moved_last < $last - 0.02 && $next_last <= $last && $moved_first >= $earliest && $loads < 8} {
         incr moves
         puts [format "timing_eco: clock pin of %s moved up, its registers from %.3f to %.3f ns, latest register %.3f ns" \
             [$gate getName] $moved_first $moved_last $next_last]
         lassign [list $next_gate $next_first $next_last] gate first last
     } else {
         move_clock_pin $clock_pin $net
-        puts [format "timing_eco: clock pin of %s left, since its registers would end at %.3f ns and the latest register at %.3f ns" \
-            [$gate getName] $moved_last $next_last]
+        puts [format "timing_eco: clock pin of %s left, since its registers would end at %.3f ns and the latest register at %.3f ns, with %d pins on the net above" \
+            [$gate getName] $moved_last $next_last $loads]
         break
     }
 }
