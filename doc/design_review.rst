@@ -373,8 +373,8 @@ bits. The findings are below.
        of 5,760,000 um2.
      - D keeps its outline of 5,624 sites by 549 rows, and its starting
        utilization rises. The specification says so.
-     - D's utilization check reads 60.34% within 58% to 62%, and the die
-       area goal passes at 5,748,411 um2 (run v2). Fixed.
+     - D's utilization check reads 60.36% within 58% to 62%, and the die
+       area goal passes at 5,748,411 um2 (run r13). Fixed.
    * - T-2
      - medium
      - The loop stages table listed "room" among the inputs registered at
@@ -396,7 +396,7 @@ bits. The findings are below.
        (Stroker interface, Registers and Resets).
      - Fixed in the interface document. The workload run checks that TESTS
        plus EMPTY fit the loaded slots of each start's window and passes
-       (runs c7 and c8). Fixed.
+       (runs c7 and r13). Fixed.
    * - T-4
      - low
      - The workload requirement gave one ratio without saying from which

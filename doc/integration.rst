@@ -129,9 +129,9 @@ same derates and an output load of 0.05 pF. Every input's setup and hold
 requirement and every output's latest and earliest delay must then agree to
 5 ps. On the A stepping of run r10, 782 arcs were compared at each corner. The
 checks agreed to 0.1 ps and the output delays to 2.9 ps, which comes from the model's
-interpolation between its load points. On the C stepping's layout of run c8,
-with its parasitics, the same 782 arcs agreed to 0.1 ps and 3.7 ps, and on
-D's of run v2 to 0.1 ps and 2.9 ps.
+interpolation between its load points. On the C stepping's layout of run r13,
+with its parasitics, the same 782 arcs agreed to 0.1 ps and 3.0 ps, and on
+D's to 0.1 ps and 2.9 ps (run r13).
 
 Using the views
 ---------------
@@ -262,21 +262,20 @@ leave over 484.8 us from the slowest start, against 760.2 us in the B stepping
 word rate on straight outlines.
 
 Its clock tree was built by the A stepping's scripts on its own netlist, with
-four output macros' clock pins delayed by a buffer each (Stroker
-specification, Clock structure). The insertion, measured by ``make handoff``
-in the same way as above on the layout of run c8 (final DEF sha256
-``2366b96a...``), is later than A's by 49 ps on average and by up to 101 ps
-at the slow corner.
+every macro's clock pins delayed by a buffer (Stroker specification, Clock
+structure). The insertion, measured by ``make handoff`` in the same way as
+above on the layout of run r13 (final DEF sha256 ``ee18f643...``), differs
+from A's by at most 50 ps at the slow corner, 38 ps earlier on average.
 
 =================  ============  ================  ==============
 Corner             ``clk`` mean  ``clk`` earliest  ``clk`` latest
 =================  ============  ================  ==============
-slow_1p08V_125C    2.263 ns      1.850 ns          2.564 ns
-typ_1p20V_25C      1.478 ns      1.197 ns          1.668 ns
-fast_1p32V_m40C    1.024 ns      0.824 ns          1.151 ns
+slow_1p08V_125C    2.176 ns      1.786 ns          2.413 ns
+typ_1p20V_25C      1.410 ns      1.149 ns          1.558 ns
+fast_1p32V_m40C    0.973 ns      0.794 ns          1.079 ns
 =================  ============  ================  ==============
 
-``ring_clk`` has a mean insertion of 0.787, 0.506 and 0.346 ns at the slow,
+``ring_clk`` has a mean insertion of 0.735, 0.473 and 0.324 ns at the slow,
 typical and fast corners. Balance the top's tree to the C stepping's own
 figures when it replaces A or B, since the port budgets count from the mean.
 
@@ -314,24 +313,24 @@ width and pitch, and the top feeds them in the same way: each net's TopMetal2
 straps 100 um apart across the block, VDD from 25 um above its bottom edge and
 VSS half a pitch above each VDD strap (``signoff/power_sources_d.toml``,
 756 VDD and 762 VSS crossings). At the workload's power the block's own static
-drop is 0.12% (run v2).
+drop is 0.14% (run r13).
 
 The clock insertion, measured by ``make handoff`` in the same way as above on
-the layout of run v2 (final DEF sha256 ``c00c1de0...``), is earlier than C's
-by about 0.11 ns, because the trunk and the H are shorter. Two macros' clock
-pins are delayed by a buffer each, as in C.
+the layout of run r13 (final DEF sha256 ``fd0267e8...``), is within 10 ps of
+C's on average. Four of D's macros have their clock pins delayed by a buffer,
+against all 16 in C.
 
 =================  ============  ================  ==============
 Corner             ``clk`` mean  ``clk`` earliest  ``clk`` latest
 =================  ============  ================  ==============
-slow_1p08V_125C    2.150 ns      1.665 ns          2.407 ns
-typ_1p20V_25C      1.385 ns      1.076 ns          1.565 ns
-fast_1p32V_m40C    0.951 ns      0.747 ns          1.098 ns
+slow_1p08V_125C    2.170 ns      1.664 ns          2.407 ns
+typ_1p20V_25C      1.397 ns      1.104 ns          1.575 ns
+fast_1p32V_m40C    0.960 ns      0.760 ns          1.094 ns
 =================  ============  ================  ==============
 
-``ring_clk`` has a mean insertion of 1.129, 0.719 and 0.492 ns at the slow,
+``ring_clk`` has a mean insertion of 0.774, 0.495 and 0.338 ns at the slow,
 typical and fast corners. The workload figures are C's, and D's sign-off run
-read 195.8 mW for them at the typical corner, against C's 207.8 mW.
+read 195.7 mW for them at the typical corner, against C's 212.8 mW.
 
 Workload figures
 ----------------
@@ -339,7 +338,7 @@ Workload figures
 These figures were read from the workload run of each stepping's testbench
 (run w1 for A and B, run c8 for C), with a rasterizer that frees one word
 every cycle, and the power from each stepping's sign-off run on that run's
-activity at the typical corner (runs r10 and c8). C's figures are those of the
+activity at the typical corner (runs r10 and r13). C's figures are those of the
 start slot with the lowest rate. The time runs from the first intake word to
 the arrival of the last output word, at 140 MHz.
 
@@ -351,5 +350,5 @@ tests                              20,293        56,581        56,581
 cycles, first issue to decision    24,376        106,420       67,854
 time, first intake to last word    174.4 us      760.2 us      484.8 us
 tests a cycle                      0.8325        0.5317        0.8339
-power, typical corner              210.5 mW      147.9 mW      207.8 mW
+power, typical corner              210.5 mW      147.9 mW      212.8 mW
 =================================  ============  ============  ============

@@ -442,7 +442,8 @@ the timing ECO stage moves the clock pin of the gate whose registers end latest
 from its buffer's output to that buffer's input, one gate at a time, while any
 register ends more than 0.55 ns after the earliest macro clock pin. Arrivals
 are read on the global routes, and a move is undone unless its registers end
-earlier with no other register later than before. The trunk, the H-tree and
+earlier with no other register later than before and the net above drives
+fewer than eight pins, the kit's fanout limit. The trunk, the H-tree and
 the ECO stages' tree are left as they are. For the C stepping and the D
 derivative the stage then delays the earliest macro's clock pins, each with a
 buffer 6 um in front of the pin, a macro at a time, while the latest gated
@@ -647,28 +648,29 @@ Size and results
 
 The C stepping is synthesized from its own RTL and laid out from the floorplan
 up on the A stepping's die, with A's macros, pins, grid and clock structure.
-Its sign-off run with three hand-off entries (run c8) gave these figures.
+The release 1.3 run (run r13) gave these figures with three hand-off entries.
 
 =====================================  ==============  ===============
-Figure                                 A (run r10)     C (run c8)
+Figure                                 A (run r10)     C (run r13)
 =====================================  ==============  ===============
-cells after synthesis                  89,591          91,863
-logic cells (sign-off count)           86,978          89,266
-starting utilization                   46.0%           47.02%
-decide and control-point slack, slow   2.516 ns        2.742 ns
-clock insertion, skew, slow            2.521, 0.525    2.621, 0.518 ns
+cells after synthesis                  89,591          91,909
+logic cells (sign-off count)           86,978          89,181
+starting utilization                   46.0%           47.04%
+decide and control-point slack, slow   2.516 ns        2.901 ns
+clock insertion, skew, slow            2.521, 0.525    2.471, 0.439 ns
 throughput ratio, workload             0.971           0.973, lowest
                                                        start slot
-power at the workload, typical         210.5 mW        207.8 mW
+power at the workload, typical         210.5 mW        212.8 mW
 =====================================  ==============  ===============
 
-Against the B stepping's synthesis the buffer adds 1,949 cells. Most of them
-are in ``fit_loop``, which grows from 53,788 to 56,179 cells and from 9,834 to
+Against the B stepping's synthesis the buffer adds 1,995 cells. Most of them
+are in ``fit_loop``, which grows from 53,788 to 56,443 cells and from 9,834 to
 10,822 flops over the count of the RTL freeze. The worst decide-stage register
-is ``decide_stack_address``, with 2.742 ns of setup slack against the 0.5 ns
+is ``decide_stack_address``, with 2.901 ns of setup slack against the 0.5 ns
 kept for the C stepping's own ECOs. The C stepping's die and floorplan are the
-A stepping's, so its starting utilization rises to 47.02%, inside the
-floorplan check's limits of 44% to 48%.
+A stepping's, so its starting utilization rises to 47.04%, inside the
+floorplan check's limits of 44% to 48%. Every macro's clock pins are delayed
+by a buffer in C (Clock structure).
 
 D derivative
 ------------
@@ -679,7 +681,7 @@ modes and timing targets are those of the C stepping. Only the die, the
 positions of the macros and pins, and the placement density change. Its
 sign-off limits are the A stepping's, with a die area of at most
 5,760,000 um2. The size setting of 62,000 cells is A's, and the sign-off size
-check allows 1.5 times it, 93,000 logic cells, against C's 89,266.
+check allows 1.5 times it, 93,000 logic cells, against C's 89,181.
 
 Outline
 ~~~~~~~
@@ -691,8 +693,8 @@ section derives A's. Its cells take 1,834,571 um2 and the macros 1,527,922 um2
 by 549 rows, the core is 60.0% full at 1.301 to 1. The margin of 32 sites and
 4 rows for the pins is kept. The utilization check holds D to 58% to 62%, and
 the floorplan check to a ceiling of 66% on the placed design. The outline stays
-as derived for the three-entry netlist, whose cells take 1,852,346 um2 (run
-c8), so D starts at 60.34%. Derived again from that netlist, the outline would
+as derived for the three-entry netlist, whose cells take 1,853,571 um2 (run
+r13), so D starts at 60.36%. Derived again from that netlist, the outline would
 round to 5,641 sites by 551 rows and break the die area limit.
 
 ============================  ==========================  =======================
@@ -701,7 +703,7 @@ Item                          D                           A and C
 core                          2,699.52 x 2,075.22 um      3,057.60 x 2,351.16 um
 die                           2,730.24 x 2,105.46 um      3,088.32 x 2,381.40 um
 ``die_area_um2``              5,748,411                   7,354,525
-starting utilization          60.34%                      46.0% (A), 47.02% (C)
+starting utilization          60.36%                      46.0% (A), 47.04% (C)
 ============================  ==========================  =======================
 
 Macro plan
@@ -816,7 +818,9 @@ as in A, which moves the whole west group 136.08 um south. The output groups
 move 11.34 um south with their column. The ring pins move to 731.04 um on the
 south edge, below the ring node's strip. The scan pins stay at 1,697.76 um,
 west of the stack column. ``clk`` and ``rst_n`` stay at the centre of the north
-edge, at 1,365.12 and 1,364.16 um.
+edge, at 1,365.12 and 1,364.16 um. The timing ECO stage keeps every logic
+load of an input port behind the port's buffer, since the tree stage's repair
+can join one to the port's net.
 
 Clock structure
 ~~~~~~~~~~~~~~~

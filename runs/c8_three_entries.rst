@@ -99,3 +99,8 @@ simulation and the workload sweep. The macros and grid equal A's
 development build holds no A layout). The power figure is taken over the
 workload run's eleven starts and the resets between them. Not run here: the
 kit's extra DRC rules.
+
+This layout is not the released one. The proof of D's placed netlist against
+the RTL then ran out of its budget, because the buffer's read of entry 3 was
+undefined in the RTL. Commit 1c2d3bd keeps that read in range, and the release
+run r13 laid C out again from synthesis with the same flow.

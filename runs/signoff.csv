@@ -49,20 +49,20 @@ stroker-c,bench_multi_run_pieces,626
 stroker-c,bench_tests_per_cycle,0.8339
 stroker-c,bench_traffic_end_ns,1.94323e+06
 stroker-c,bench_traffic_start_ns,1.4584e+06
-stroker-c,cell_area_um2,2.23118e+06
+stroker-c,cell_area_um2,2.24498e+06
 stroker-c,core_area_um2,7.18891e+06
 stroker-c,die_area_um2,7.35453e+06
-stroker-c,excepted_endpoints,2498
+stroker-c,excepted_endpoints,2484
 stroker-c,exceptions,14
-stroker-c,hold_slack_ns,0.037379
+stroker-c,hold_slack_ns,0.077821
 stroker-c,max_delays_ns,7.14
 stroker-c,period_ns,7.14
-stroker-c,power_mw,207.822
-stroker-c,setup_slack_ns,0.128876
-stroker-c,synth_cells,91863
+stroker-c,power_mw,212.809
+stroker-c,setup_slack_ns,0.111569
+stroker-c,synth_cells,91909
 stroker-c,throughput_ratio,0.972883
-stroker-c,timed_endpoints,79229
-stroker-c,wire_length_um,8.79088e+06
+stroker-c,timed_endpoints,79239
+stroker-c,wire_length_um,8.80009e+06
 stroker-d,bench_arcs_tests_per_cycle,0.8397
 stroker-d,bench_contexts,24
 stroker-d,bench_cycles,747401
@@ -71,17 +71,17 @@ stroker-d,bench_multi_run_pieces,626
 stroker-d,bench_tests_per_cycle,0.8339
 stroker-d,bench_traffic_end_ns,1.94323e+06
 stroker-d,bench_traffic_start_ns,1.4584e+06
-stroker-d,cell_area_um2,2.17653e+06
+stroker-d,cell_area_um2,2.17595e+06
 stroker-d,core_area_um2,5.6021e+06
 stroker-d,die_area_um2,5.74841e+06
-stroker-d,excepted_endpoints,2462
+stroker-d,excepted_endpoints,2470
 stroker-d,exceptions,14
-stroker-d,hold_slack_ns,0.044784
+stroker-d,hold_slack_ns,0.018324
 stroker-d,max_delays_ns,7.14
 stroker-d,period_ns,7.14
-stroker-d,power_mw,195.814
-stroker-d,setup_slack_ns,0.228513
-stroker-d,synth_cells,91863
+stroker-d,power_mw,195.651
+stroker-d,setup_slack_ns,0.169542
+stroker-d,synth_cells,91909
 stroker-d,throughput_ratio,0.972883
-stroker-d,timed_endpoints,78371
-stroker-d,wire_length_um,7.43117e+06
+stroker-d,timed_endpoints,78333
+stroker-d,wire_length_um,7.41727e+06

@@ -118,3 +118,8 @@ The proof of the placed netlist against C's RTL, which took 66 s in run v1,
 had not ended when this record was written. A first attempt, made while four
 sign-off runs shared the machine, ran out of its budget after 2,661 s with no
 relation found between the registers. Not run here: the kit's extra DRC rules.
+
+This layout is not the released one. The proof of D's placed netlist against
+the RTL then ran out of its budget, because the buffer's read of entry 3 was
+undefined in the RTL. Commit 1c2d3bd keeps that read in range, and the release
+run r13 laid D out again from synthesis with the same flow.
