@@ -537,3 +537,14 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 119,314 placed
      - 2.177
+   * - r13
+     - A and B as r10, C and D with three hand-off entries, commits 158d90c (A, B) and 0b809f2 (C, D)
+     - ``make a-signoff``, ``b-signoff``, ``c-signoff`` and ``d-signoff`` with ``--release`` in clean checkouts, release 1.3: A, C and D SIGNOFF PASS, B 30 checks pass and the throughput goal fails, every own check passes; C's and D's views checked
+     - +0.134 (A, B), +0.112 (C), +0.170 (D)
+     - 0
+     - +0.063 (A, B), +0.078 (C), +0.018 (D)
+     - +0.063 (A, B), +0.083 (C), +0.018 (D)
+     - 0 violations
+     - 0 (router, DRC, LVS)
+     - 121,391 (A), 121,509 (B), 123,030 (C), 119,333 (D) placed
+     - 2.171 (A), 2.174 (B), 2.245 (C), 2.176 (D)
