@@ -548,3 +548,14 @@ row stands beside this table.
      - 0 (router, DRC, LVS)
      - 121,391 (A), 121,509 (B), 123,030 (C), 119,333 (D) placed
      - 2.171 (A), 2.174 (B), 2.245 (C), 2.176 (D)
+   * - m2
+     - reference model's unit normal
+     - every shifted direction ``v`` of the first octant, and the largest lost fractions for ``d`` of up to 21 bits
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
