@@ -60,6 +60,9 @@ Bits       Field
 31:0       path parameters: half-width in bits 15:0, tolerance in bits 31:16
 =========  ====================================================================
 
+The other bits of a path parameters word, and bit 156 of a word that is not a
+segment, are ignored.
+
 Coordinates are signed 16-bit values with 4 fraction bits (pixels from -2048 to
 2047.9375). A quadratic segment leaves P3 unused. The half-width and the
 tolerance are unsigned 16-bit values with 8 fraction bits (up to 255.996 px).
@@ -216,10 +219,13 @@ issue in one cycle               and that issue does not start CYCLES.
 CONTROL write during a core      Reaches the core with the word that the core
 reset                            fetches after the reset.
 CLEAR and a ring reset           A CLEAR not yet taken by the core is lost.
-SNAPSHOT write near a core       A write while the core is in reset, or up to
-reset                            two edges of ``ring_clk`` after ``rst_n``
-                                 rises, is dropped at once, and SNAPSHOT reads
-                                 0.
+SNAPSHOT write near a core       A write whose data byte is sampled while the
+reset                            core is in reset, or at the first rising edge
+                                 of ``ring_clk`` after ``rst_n`` rises, is
+                                 dropped at once, and SNAPSHOT reads 0. At the
+                                 second edge the synchronizer decides whether
+                                 it is dropped or taken, and from the third it
+                                 is taken.
 counter reads and a snapshot     A counter read byte by byte can mix two
                                  snapshots if one arrives between the reads.
                                  Read SNAPSHOT until bit 0 is 0 after a
@@ -256,7 +262,7 @@ data byte into the addressed register, and a read by replacing the data byte
 with the register's value. A frame shorter than three bytes is not taken. Its
 header leaves before its length is known, so it too carries the hop count less
 one, and its other byte is passed on unchanged. Bytes after the third of a
-frame are passed on unchanged.
+frame are passed on unchanged. A longer frame is taken by its first three bytes.
 
 Registers
 ~~~~~~~~~
@@ -293,13 +299,16 @@ snapshot after it has arrived.
 
 The counters in the core are 0 after a core reset and after a CLEAR, and stop at
 their maximum value. TESTS then counts every decision that is not a replay.
+CYCLES counts the cycle of the first issue and every cycle up to the last
+decision, 23 for one test alone, and EMPTY counts the empty issue slots among
+those cycles.
 CYCLES and EMPTY start at the first issue after the reset or CLEAR, so EMPTY
 leaves out the empty slots before it. A snapshot reads both as 0 until the first
 decision after that issue.
 
 A write to CONTROL is carried to the core by a handshake, and the core keeps
 its own copy of the control word. When no transfer is under way, the node
-raises its request at the second rising edge of ``ring_clk`` after the edge that
+raises its request at the third rising edge of ``ring_clk`` after the edge that
 samples the data byte of the write. The core takes the word at the third rising
 edge of ``clk`` after the request rises, or at the fourth, as it takes a
 snapshot. Writes that arrive while a transfer is under way are merged: the
@@ -331,7 +340,9 @@ that edge.
 
 STATUS bit 0 (idle) is set when curve analysis, the piece queue and the loop
 are empty and both buffers are empty, and in the C stepping the hand-off buffer
-too.
+too. The port registers are not counted, so a word that the intake took at the
+edge before the snapshot, or the word on ``out_data``, can stand beside idle and
+the buffer-empty bits.
 
 Resets
 ------

@@ -68,7 +68,9 @@ giving ``v``. ``x = v.x^2 + v.y^2`` then lies in [2^28, 2^31). A 128-entry seed
 table, indexed by the parity of the bit length of ``x`` and the 6 bits below its
 leading one, gives ``r0`` near 2^31/sqrt(x), halved when ``x`` has 31 bits. One
 Newton step gives ``r1``, and the normal is ``v`` times ``r1``, rounded to 14
-fraction bits. The error is at most 1.4 LSB over every direction. A zero
+fraction bits. The error is at most 1.29 LSB against the exact normal of ``v``,
+and at most 1.71 LSB against that of ``d``, over every direction of up to 21
+bits (run m2). A zero
 direction gives the normal (0, 1).
 
 Curve analysis
@@ -205,7 +207,9 @@ Workload
 
 The throughput figure comes from strokes of gauge artwork: 36 gauges, each
 drawn face first and then its pointer, with radii of 100 to 400 px, half-widths
-of 1 to 6 px and a tolerance of 1/16 px. The reference model gives the tests of
+of 1 to 6 px and a tolerance of 1/16 px. Its words are the case ``workload``
+of the testbench (902 words), offered in every cycle from idle, with a
+rasterizer that frees one word a cycle. The reference model gives the tests of
 each element.
 
 =====================================  ======  ======  ==============
@@ -240,7 +244,9 @@ Clocks and resets
 macros. ``ring_clk`` (50 ns) drives the ring node's own half. The two clocks
 are asynchronous. Two crossings join them, both qualified by a synchronized
 handshake: the control word from the ring to the core, and the snapshot of the
-status and counters from the core to the ring.
+status and counters from the core to the ring. The crossings work at any ratio
+of the two clocks. Figures given in time, and the snapshot's arrival edge, hold
+at 140 MHz and 20 MHz.
 
 Both edges of each reset are synchronized to the clock of the logic it clears,
 so a reset never changes a register between clock edges while logic that reads
